@@ -1,0 +1,31 @@
+export PROJECT_ROOT := $(CURDIR)
+BUILD := build
+SIGNOFF_CONFIG := signoff/ruhr_det.toml
+
+.PHONY: all cases model-test bench ci signoff-ci early check-floorplan clean
+
+all: place
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+# reference model and its test inputs
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m pytest -q model
+
+# sign-off checks that need only the sources
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+# constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*
