@@ -14,7 +14,7 @@ cases:
 	python3 model/gen_cases.py
 
 model-test:
-	python3 -m pytest -q model
+	python3 -m pytest -q -p no:cacheprovider model
 
 # sign-off checks that need only the sources
 signoff-ci:
