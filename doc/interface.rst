@@ -56,8 +56,8 @@ port                     dir  width  clock          edge   budget
 ``ahb_hreadyout``        out  1      ``hclk``       north  800 ps
 ``ahb_hresp``            out  1      ``hclk``       north  800 ps
 ``scan_en``              in   1      both           north  4 ns in shift, 0 in ``func``
-``scan_in``              in   12     both           north  4 ns in shift
-``scan_out``             out  12     both           north  4 ns in shift
+``scan_in``              in   32     both           north  4 ns in shift
+``scan_out``             out  32     both           north  4 ns in shift
 =======================  ===  =====  =============  =====  ================================
 
 The path from ``rst_n`` to its endpoints inside the block, including the stream

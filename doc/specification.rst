@@ -435,18 +435,101 @@ defaults are sent to the core by an automatic commit.
 restart at a block boundary. The behaviour seen at the ports is specified in the Ruhr-DET
 Interface Specification, section "Resets".
 
+Timing constraints
+==================
+
+The constraints are written in picoseconds and femtofarads, the units of the ASAP7
+libraries. Each sign-off mode reads its own top file, which sets the clock periods and the
+case analysis and then reads the shared parts for the clocks, the core and fabric
+interfaces, the scan ports and the clock domain crossings. The implementation flow reads a
+third top file with the functional periods and ``scan_en`` left free. Both clocks run at
+10 ns in ``shift`` mode and keep the uncertainties of the clocks table in every mode.
+
+Port budgets
+------------
+
+A budget is the external delay at a port, counted from the mean arrival of its clock at
+the block's registers, so that the skew of the clock tree is the block's own. The minimum
+external delay is 0 at every port. Every input, the clocks included, is driven by a
+``BUFx2_ASAP7_75t_L``, and every output carries 4 fF.
+
+====================  =====================================  ==========  ===========  ============
+interface             ports                                  clock       input delay  output delay
+====================  =====================================  ==========  ===========  ============
+Gram stream           ``gram_*``                             ``clk``     400 ps       400 ps
+matched-filter        ``mf_*``                               ``clk``     400 ps       400 ps
+estimate stream       ``estimate_*``                         ``clk``     450 ps       450 ps
+bus in                ``pass_in_*``                          ``clk``     500 ps
+bus out               ``pass_out_*``                         ``clk``                  500 ps
+AHB-Lite              ``ahb_*``                              ``hclk``    800 ps       800 ps
+fabric reset          ``hresetn``                            ``hclk``    800 ps
+scan chains 0 to 30   ``scan_in[30:0]``, ``scan_out[30:0]``  ``clk``     0.4 T        0.4 T
+scan chain 31         ``scan_in[31]``, ``scan_out[31]``      ``hclk``    0.4 T        0.4 T
+scan enable           ``scan_en``                            both        0.4 T
+====================  =====================================  ==========  ===========  ============
+
+T is the ``clk`` period of the mode, so the scan ports have 400 ps in ``func`` and in the
+implementation flow, and 4,000 ps in ``shift``. The functional ports keep their budgets in
+``shift`` mode. ``hresetn`` is released on an ``hclk`` edge and is timed like the AHB-Lite
+inputs.
+
+Derates
+-------
+
+Every cell and net delay is derated by 5% early and late (0.95 and 1.05) at every corner.
+The SRAM macros have a typical view only, so their cell delays are derated by 10% (0.90 and
+1.10) at every corner instead. Slack on paths into and out of the SRAMs is therefore an
+estimate. The clock gates keep the library's own gating checks.
+
+Exceptions
+----------
+
+No clock groups are declared, and every false path removes a hold check only. Each
+exception is listed here and carries its reason in the constraints.
+
+================================  ====================================  ==========================================
+exception                         paths                                 reason
+================================  ====================================  ==========================================
+``scan_en`` = 0 by case analysis  scan multiplexers, clock gate test    selects ``func`` mode
+                                  enables
+``scan_en`` = 1 by case analysis  scan multiplexers, clock gate test    selects ``shift`` mode
+                                  enables
+maximum delay 1,000 ps between    synchronizer first stages, capture    the clocks are asynchronous, and the bound
+``clk`` and ``hclk``, both ways,  registers of the configuration pair   keeps the held pair ahead of its request
+clock latency ignored
+no hold check between ``clk``     the same paths                        the destination takes the value through a
+and ``hclk``                                                            synchronizer or after a synchronized request
+maximum delay 1,000 ps from       reset synchronizer, forced low        ``rst_n`` is asserted asynchronously
+``rst_n``                         ``gram_ready``, ``mf_ready`` and
+                                  ``estimate_valid``
+no hold check from ``rst_n``      the same paths                        the release is taken by the synchronizer
+================================  ====================================  ==========================================
+
+The bound on the crossings follows from the configuration handshake. The holding register
+and the request are launched on the same ``hclk`` edge. The core captures the pair on the
+``clk`` edge after the synchronized request rises, which is at least two ``clk`` periods
+after the request has reached the first synchronizer stage. A pair that arrives within
+1,000 ps is therefore stable for at least one ``clk`` period before it is captured. The
+error and reset status crossings carry single bits into synchronizers, where the bound
+only limits the wire delay.
+
+The bound on ``rst_n`` covers its combinational path to the stream handshakes as well. With
+the output budgets above this leaves 600 ps inside the block for ``gram_ready`` and
+``mf_ready`` and 550 ps for ``estimate_valid``.
+
 Scan
 ====
 
-Full scan uses 12 chains of at most 800 flip-flops each, stitched in the layout flow.
-Chains 0 to 10 are on ``clk`` and chain 11 is on ``hclk``. The RTL declares
-``scan_in[11:0]`` and ``scan_out[11:0]`` and ties ``scan_out`` low until stitching.
+Full scan uses 32 chains of at most 800 flip-flops each, stitched in the layout flow.
+Chains 0 to 30 are on ``clk`` and chain 31 is on ``hclk``. The RTL declares
+``scan_in[31:0]`` and ``scan_out[31:0]`` and ties ``scan_out`` low until stitching.
+The chain count was fixed at the first synthesis, which gave about 20,600 flip-flops on
+``clk`` (runs/, first synthesis), so the clk chains average about 665 flip-flops.
 
 Only the two flip-flops of ``reset_sync`` stay out of the chains. A chain never ends on
 the first stage of a synchronizer, because the load of the scan output would then sit on
 that stage beside the second one. The pass-through stations are scan flip-flops without reset or enable, and their two-cycle
-proof is made with ``scan_en`` = 0. At about 5,000 flip-flops the clk chains average
-under 470 flip-flops.
+proof is made with ``scan_en`` = 0.
 
 Floorplan
 =========

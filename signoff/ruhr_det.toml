@@ -1,0 +1,127 @@
+include = "signoff/ruhr_det.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/ruhr_det/synth.v"
+def = "build/flow/ruhr_det/final.def"
+gds = "build/flow/ruhr_det/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# fabric reset, timed with the AHB-Lite inputs
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 0.8]
+
+# scan ports at 40% of the core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# functional ports keep their budgets in shift mode, the smallest of which is 400 ps
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# SRAM models with a true write
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset from outside, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizer stays out of the scan chains, so shift mode sees the same two-stage release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_plane.u_config_crossing.request*"]
+reason = "configuration request, four-phase handshake from the fabric to the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_plane.u_config_crossing.hold_*"]
+reason = "layer count and block size, held from the request until the acknowledge returns and captured on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_plane.u_config_crossing.acknowledge*", "u_control_plane.u_config_crossing.need*"]
+reason = "configuration acknowledge, and the core's request for an automatic commit after its reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_plane.u_error_crossing.request*", "u_control_plane.u_error_crossing.acknowledge*"]
+reason = "error events, one four-phase handshake for each kind"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.reset_n_out*"]
+reason = "released core reset, shown in STATUS.CORE_RESET"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by placement after synthesis"
+
+# Supply bumps stand on a 43.2 um checkerboard, twice the M9 strap pitch, each over a strap of its own rail. A bump's
+# 16 um pad is fed at four points along that strap.
+[power.sources]
+VDD = [
+  ["M9", 30.96, 18.84], ["M9", 30.96, 22.84], ["M9", 30.96, 26.84], ["M9", 30.96, 30.84],
+  ["M9", 117.36, 18.84], ["M9", 117.36, 22.84], ["M9", 117.36, 26.84], ["M9", 117.36, 30.84],
+  ["M9", 203.76, 18.84], ["M9", 203.76, 22.84], ["M9", 203.76, 26.84], ["M9", 203.76, 30.84],
+  ["M9", 290.16, 18.84], ["M9", 290.16, 22.84], ["M9", 290.16, 26.84], ["M9", 290.16, 30.84],
+  ["M9", 74.16, 62.04], ["M9", 74.16, 66.04], ["M9", 74.16, 70.04], ["M9", 74.16, 74.04],
+  ["M9", 160.56, 62.04], ["M9", 160.56, 66.04], ["M9", 160.56, 70.04], ["M9", 160.56, 74.04],
+  ["M9", 246.96, 62.04], ["M9", 246.96, 66.04], ["M9", 246.96, 70.04], ["M9", 246.96, 74.04],
+  ["M9", 30.96, 105.24], ["M9", 30.96, 109.24], ["M9", 30.96, 113.24], ["M9", 30.96, 117.24],
+  ["M9", 117.36, 105.24], ["M9", 117.36, 109.24], ["M9", 117.36, 113.24], ["M9", 117.36, 117.24],
+  ["M9", 203.76, 105.24], ["M9", 203.76, 109.24], ["M9", 203.76, 113.24], ["M9", 203.76, 117.24],
+  ["M9", 290.16, 105.24], ["M9", 290.16, 109.24], ["M9", 290.16, 113.24], ["M9", 290.16, 117.24]
+]
+VSS = [
+  ["M9", 70.96, 18.84], ["M9", 70.96, 22.84], ["M9", 70.96, 26.84], ["M9", 70.96, 30.84],
+  ["M9", 157.36, 18.84], ["M9", 157.36, 22.84], ["M9", 157.36, 26.84], ["M9", 157.36, 30.84],
+  ["M9", 243.76, 18.84], ["M9", 243.76, 22.84], ["M9", 243.76, 26.84], ["M9", 243.76, 30.84],
+  ["M9", 27.76, 62.04], ["M9", 27.76, 66.04], ["M9", 27.76, 70.04], ["M9", 27.76, 74.04],
+  ["M9", 114.16, 62.04], ["M9", 114.16, 66.04], ["M9", 114.16, 70.04], ["M9", 114.16, 74.04],
+  ["M9", 200.56, 62.04], ["M9", 200.56, 66.04], ["M9", 200.56, 70.04], ["M9", 200.56, 74.04],
+  ["M9", 286.96, 62.04], ["M9", 286.96, 66.04], ["M9", 286.96, 70.04], ["M9", 286.96, 74.04],
+  ["M9", 70.96, 105.24], ["M9", 70.96, 109.24], ["M9", 70.96, 113.24], ["M9", 70.96, 117.24],
+  ["M9", 157.36, 105.24], ["M9", 157.36, 109.24], ["M9", 157.36, 113.24], ["M9", 157.36, 117.24],
+  ["M9", 243.76, 105.24], ["M9", 243.76, 109.24], ["M9", 243.76, 113.24], ["M9", 243.76, 117.24]
+]
