@@ -1,0 +1,59 @@
+export DESIGN_NAME = ruhr_det
+export DESIGN_NICKNAME = ruhr_det
+export PLATFORM = asap7
+
+# netlist and constraints
+PROJECT_ROOT = $(abspath $(DESIGN_DIR)/..)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/flow/ruhr_det/synth.v
+
+# libraries
+export ASAP7_USE_VT = LVT
+MACRO_MASTERS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+# corners
+# The SRAMs have a typical view only, so it stands in both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export DIE_AREA = 0 0 336.15 134.46
+export CORE_AREA = 2.16 2.16 333.99 132.30
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export NODE_COUNT = 4
+export TARGET_UTILIZATION = 52
+export UTILIZATION_TOLERANCE = 5
+export STATION_COLUMN_WIDTH = 8.1
+export MIN_CHANNEL_WIDTH = 14
+
+# macros
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/stations.tcl
+
+# power grid
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/pdn_stacks.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/first_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/bus_layers.tcl
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+export LINK_SPAN = 40
+export TNS_END_PERCENT = 100
+
+# scan
+export MAX_SCAN_CHAIN = 800
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

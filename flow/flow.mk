@@ -1,0 +1,67 @@
+FLOW_WORK := $(PROJECT_ROOT)/$(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ruhr_det/base
+FLOW_OUTPUT := $(BUILD)/flow/ruhr_det
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC := $(PROJECT_ROOT)/constraints/flow.sdc
+FLOW_THREADS := 6
+PLACED_DEF := $(FLOW_OUTPUT)/placed.def
+PLACED_NETLIST := $(FLOW_OUTPUT)/placed.v
+
+# The stock flow remakes every stage from synthesis unless its own synthesis
+# results are marked old, so the netlist and the constraints are put in place
+# here and each stage is started by its do- target.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	PNR_NET_LAYERS_TCL=$(PNR_NET_LAYERS_TCL) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_SCRIPTS := $(wildcard flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+	flow/macros.tcl flow/stations.tcl flow/pdn.tcl flow/pdn_stacks.tcl)
+PLACE_SCRIPTS := $(wildcard flow/first_place.tcl flow/scan_stitch.tcl flow/bus_layers.tcl $(PNR_NET_LAYERS_TCL))
+
+.PHONY: floorplan place check-floorplan layout-picture FORCE
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+# A copy is made only when the netlist differs, so that a new netlist of the
+# same content keeps the stages that follow.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) FORCE
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+FORCE:
+
+# The constraints source their neighbours from their own folder, so they are
+# read in place.
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	echo "source $(FLOW_SDC)" > $@
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_SCRIPTS)
+	$(FLOW_MAKE) do-1_synth do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(FLOW_MAKE) do-place
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_RESULTS)/3_place.odb flow/placed.tcl
+	@mkdir -p $(FLOW_OUTPUT)
+	PLACED_DEF=$(abspath $(PLACED_DEF)) PLACED_NETLIST=$(abspath $(PLACED_NETLIST)) \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/placed.tcl RUN_LOG_NAME_STEM=3_7_placed \
+		|| { rm -f $(PLACED_DEF) $(PLACED_NETLIST); exit 1; }
+
+# floorplan and scan targets on the placed design, or on CHECK_DEF
+CHECK_DEF ?= $(PLACED_DEF)
+check-floorplan: $(CHECK_DEF)
+	CHECK_DEF=$(abspath $(CHECK_DEF)) \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+layout-picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(PLACED_DEF)) LAYOUT_PNG=$(abspath $(FLOW_OUTPUT)/placed.png) \
+	$(FLOW_MAKE) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/layout_picture.tcl \
+		RUN_LOG_NAME_STEM=layout_picture

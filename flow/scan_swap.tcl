@@ -1,0 +1,51 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# shared tie for the scan inputs
+# Every scan input is held low until the chains are stitched after the first global placement.
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set tie [odb::dbInst_create $block $tie_master scan_tie]
+set tie_net [odb::dbNet_create $block scan_tie_low]
+[$tie findITerm L] connect $tie_net
+
+# replace each plain flip-flop by its scan twin
+# The masters differ in pin count, so the instance is rebuilt under its own name and keeps its nets.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavor]} {
+        continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+        lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] $name]
+    foreach {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_flop findITerm $pin] connect $net
+        }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    [$scan_flop findITerm SI] connect $tie_net
+    incr swapped
+}
+
+# only the reset synchronizer stays out of the chains
+set unscanned {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} {
+        lappend unscanned "[$inst getName] ($master)"
+    }
+}
+puts "scan swap: $swapped flip-flops replaced, [llength $unscanned] left out of scan"
+foreach entry $unscanned {
+    puts "  left out: $entry"
+}
+if {[llength $unscanned] != 2 || [llength [lsearch -all -not $unscanned *DFFASRHQN*]] > 0} {
+    error "scan swap: only the reset synchronizer's two flip-flops may stay out of scan"
+}
