@@ -1,0 +1,119 @@
+SYNTH_EXE := gatesyn
+PNR_EXE := $(shell command -v laypnr || echo laypnr)
+SIM_EXE := poppy
+EQUIV_EXE := eqcheck
+TOOL_THREADS := 4
+
+# per-net layer ranges for the place-and-route hooks
+PNR_NET_LAYERS_TCL := $(CURDIR)/tools/net_layers.tcl
+
+.PHONY: synth eqcheck eqcheck-synth
+
+# RTL sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*.sv)
+endif
+
+# synthesis
+SYNTH_DIR := $(BUILD)/flow/ruhr_det
+SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+SYNTH_SDC := constraints/flow.sdc
+SYNTH_VT := LVT
+SYNTH_MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	SYNTH_DIR=$(@D) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_MACROS="$(SYNTH_MACROS)" \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep -h 'FLOW-04[0-2]\]' $(@D)/synth.log >> $(@D)/synth_summary.txt
+	@cat $(@D)/synth_summary.txt
+
+# equivalence of a netlist with the RTL
+# The checker refuses a path through a link and inputs in its own folder, so it runs in the real folder
+# with its inputs one level below.
+EQUIV_DIR := $(BUILD)/synth/equiv
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_211120.lib.gz \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)) \
+	$(foreach macro,$(SYNTH_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+PLACED_NETLIST ?= $(BUILD)/flow/ruhr_det/placed.v
+
+define prove_equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH_EXE) ref --top ruhr_det --threads $(TOOL_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+		--remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 \
+		|| { tail -n 20 $(2)/ref.log; exit 1; }
+	EQUIV_THREADS=$(TOOL_THREADS) EQUIV_BUDGET_S=900 tclsh tools/equiv_job.tcl $(1) $(SYNTH_DIR)/synth_stages $(2) $(EQUIV_LIBS)
+	cd "$$(readlink -f $(2))" && $(EQUIV_EXE) --config job.yaml > equiv.out 2>&1; status=$$?; \
+		grep -h 'Verdict' equiv.out || tail -n 20 equiv.out; exit $$status
+endef
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call prove_equivalence,$(SYNTH_NETLIST),$(EQUIV_DIR)/synth)
+
+# The layout's makefile comes later and may name the placed netlist itself.
+.SECONDEXPANSION:
+eqcheck: $$(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call prove_equivalence,$(PLACED_NETLIST),$(EQUIV_DIR)/placed)
+
+# netlist and reset checks of the project
+CHECKS_DIR := $(BUILD)/checks
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+SRAM_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeram7_128x64.sv rtl/models/fakeram7_256x32.sv
+SCAN_CHAIN_FILE ?= $(FLOW_RESULTS)/scan_chains.tsv
+SIM_NETLIST_OPTIONS := --timescale 1ns/1ps -nospecify --threads $(TOOL_THREADS)
+
+.PHONY: checks scan-shift reset-x reset-x-netlist pass-through-proof
+
+checks: scan-shift reset-x reset-x-netlist pass-through-proof
+
+$(CELL_MODELS): scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $@
+
+# The simulator's exit code and the bench's own verdict line must both show a pass.
+scan-shift: $$(PLACED_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	tclsh scripts/scan_shift.tcl $(PLACED_NETLIST) $(SCAN_CHAIN_FILE) $(CHECKS_DIR)/scan_shift/chains.hex
+	$(SIM_EXE) sim $(SIM_NETLIST_OPTIONS) --top scan_shift_tb tb/checks/scan_shift_tb.sv $(PLACED_NETLIST) \
+		$(SRAM_MODELS) $(CELL_MODELS) +chains=$(CHECKS_DIR)/scan_shift/chains.hex \
+		> $(CHECKS_DIR)/scan_shift/sim.log 2>&1; status=$$?; \
+		grep -h 'scan shift: \(PASS\|FAIL\)' $(CHECKS_DIR)/scan_shift/sim.log || tail -n 20 $(CHECKS_DIR)/scan_shift/sim.log; \
+		[ $$status -eq 0 ] && grep -q '^scan shift: PASS' $(CHECKS_DIR)/scan_shift/sim.log
+
+reset-x:
+	@mkdir -p $(CHECKS_DIR)/reset_x
+	$(SIM_EXE) sim --timescale 1ns/1ps --threads $(TOOL_THREADS) --top reset_x_tb -y rtl/models -y tb/models \
+		tb/checks/reset_x_tb.sv $(RTL_FILES) > $(CHECKS_DIR)/reset_x/rtl.log 2>&1; status=$$?; \
+		grep -h 'reset x check: [^0-9]' $(CHECKS_DIR)/reset_x/rtl.log | tail -n 8; \
+		[ $$status -eq 0 ] && grep -q '^reset x check: PASS' $(CHECKS_DIR)/reset_x/rtl.log
+
+reset-x-netlist: $$(PLACED_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/reset_x
+	$(SIM_EXE) sim $(SIM_NETLIST_OPTIONS) --top reset_x_tb tb/checks/reset_x_tb.sv $(PLACED_NETLIST) \
+		$(SRAM_MODELS) $(CELL_MODELS) > $(CHECKS_DIR)/reset_x/netlist.log 2>&1; status=$$?; \
+		grep -h 'reset x check: [^0-9]' $(CHECKS_DIR)/reset_x/netlist.log | tail -n 8; \
+		[ $$status -eq 0 ] && grep -q '^reset x check: PASS' $(CHECKS_DIR)/reset_x/netlist.log
+
+# two-cycle proof of the pass-through on the placed netlist, by trace and by sequential equivalence
+PASS_THROUGH_DIR := $(CHECKS_DIR)/pass_through
+pass-through-proof: $$(PLACED_NETLIST)
+	rm -rf $(PASS_THROUGH_DIR) && mkdir -p $(PASS_THROUGH_DIR)/in
+	tclsh scripts/pass_through_proof.tcl $(PLACED_NETLIST) $(PASS_THROUGH_DIR)/in/net.v
+	$(SYNTH_EXE) ref --top pass_through_reference --findings $(PASS_THROUGH_DIR)/in/findings.txt \
+		-o $(PASS_THROUGH_DIR)/in/ref.v tb/checks/pass_through_reference.sv > $(PASS_THROUGH_DIR)/ref.log 2>&1 \
+		|| { tail -n 20 $(PASS_THROUGH_DIR)/ref.log; exit 1; }
+	EQUIV_THREADS=$(TOOL_THREADS) EQUIV_BUDGET_S=600 tclsh tools/pass_through_job.tcl $(PASS_THROUGH_DIR) $(EQUIV_LIBS)
+	cd "$$(readlink -f $(PASS_THROUGH_DIR))" && $(EQUIV_EXE) --config job.yaml > equiv.out 2>&1; status=$$?; \
+		grep -h 'Verdict' equiv.out || tail -n 20 equiv.out; exit $$status
+
+# tool-neutral names used by the top Makefile and the landing script
+.PHONY: equivalence equivalence-synth
+equivalence: eqcheck
+equivalence-synth: eqcheck-synth
