@@ -28,7 +28,7 @@ step signoff-design-bench make signoff-ci
 step synthesis make synth
 step placement make place
 step check-floorplan make check-floorplan
-step equivalence make eqcheck
+step equivalence make equivalence
 step signoff-early make early
 
 if [ "$failed" -gt 0 ]; then
