@@ -117,3 +117,19 @@ pass-through-proof: $$(PLACED_NETLIST)
 .PHONY: equivalence equivalence-synth
 equivalence: eqcheck
 equivalence-synth: eqcheck-synth
+
+# control plane unit bench: crossings with drifting clocks, resets in mid-transfer, every register
+UNIT_DIR := $(BUILD)/units
+CONTROL_PLANE_RTL := rtl/control_plane.sv rtl/register_file.sv rtl/config_crossing.sv rtl/error_crossing.sv
+.PHONY: unit-tests
+unit-tests:
+	@mkdir -p $(UNIT_DIR)
+	for hclk in 2000 1500 3300; do \
+		$(SIM_EXE) sim --timescale 1ns/1ps --top control_plane_tb tb/units/control_plane_tb.sv $(CONTROL_PLANE_RTL) \
+			rtl/sync_2ff.sv +seed=1 +clk_ps=1000 +hclk_ps=$$hclk > $(UNIT_DIR)/control_plane_$$hclk.log 2>&1 || exit 1; \
+		grep -q '^TEST PASS' $(UNIT_DIR)/control_plane_$$hclk.log || { tail -n 5 $(UNIT_DIR)/control_plane_$$hclk.log; exit 1; }; \
+		$(SIM_EXE) sim --timescale 1ns/1ps --top control_plane_tb tb/units/control_plane_tb.sv $(CONTROL_PLANE_RTL) \
+			tb/units/sync_2ff_jitter.sv +seed=2 +clk_ps=1000 +hclk_ps=$$hclk > $(UNIT_DIR)/control_plane_jitter_$$hclk.log 2>&1 || exit 1; \
+		grep -q '^TEST PASS' $(UNIT_DIR)/control_plane_jitter_$$hclk.log || { tail -n 5 $(UNIT_DIR)/control_plane_jitter_$$hclk.log; exit 1; }; \
+	done
+	@echo "control plane unit bench: 6 runs passed"
