@@ -169,9 +169,24 @@ module output_unit #(
   always_ff @(posedge clk) begin
     if (estimate_pop | ~estimate_valid) begin
       if (skid_valid) begin
-        {estimate_last, estimate_exponent, estimate_data} <= skid_word;
+        {estimate_exponent, estimate_data} <= skid_word[135:0];
       end else if (beat_take) begin
-        {estimate_last, estimate_exponent, estimate_data} <= beat_word;
+        {estimate_exponent, estimate_data} <= beat_word[135:0];
+      end
+    end
+  end
+
+  // last is a control output, so it resets and is never unknown while valid is low
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      estimate_last <= 1'b0;
+    end else if (estimate_pop | ~estimate_valid) begin
+      if (skid_valid) begin
+        estimate_last <= skid_word[136];
+      end else if (beat_take) begin
+        estimate_last <= beat_word[136];
+      end else begin
+        estimate_last <= 1'b0;
       end
     end
   end
