@@ -133,3 +133,16 @@ unit-tests:
 		grep -q '^TEST PASS' $(UNIT_DIR)/control_plane_jitter_$$hclk.log || { tail -n 5 $(UNIT_DIR)/control_plane_jitter_$$hclk.log; exit 1; }; \
 	done
 	@echo "control plane unit bench: 6 runs passed"
+
+# the testbench's runs in the four-state simulator, as listed in design.json
+BENCH_DIR := $(BUILD)/bench
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+.PHONY: bench
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+		$(SIM_EXE) sim -f tb/bench.f --top ruhr_det_tb +test=$$run +period_ns=1.0 > $(BENCH_DIR)/$$run.log 2>&1; \
+		status=$$?; verdict=$$(tail -n 1 $(BENCH_DIR)/$$run.log); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then echo "pass  $$run  $$(grep -h '^FIGURE rb_cycles' $(BENCH_DIR)/$$run.log)"; \
+		else echo "FAIL  $$run  $$(grep -m1 -h 'BENCH FAIL\|Error\|error' $(BENCH_DIR)/$$run.log)"; failed=1; fi; \
+	done; exit $$failed
