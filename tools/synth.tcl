@@ -24,6 +24,8 @@ set_reset_inputs {rst_n hresetn}
 read_rtl -top ruhr_det $::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The test enable of each inferred gate is joined to scan_en when the flip-flops are swapped for scan.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 24
 synthesize -stages $out_dir/synth_stages
 
 # asynchronous clear in the reset synchronizer only
