@@ -34,6 +34,22 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# clock gates that synthesis inferred
+# Their test enable comes tied low, which would stop the clock of their registers in shift mode.
+set gates_opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_enable} {
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr gates_opened
+    }
+}
+puts "scan swap: $gates_opened clock gates given scan_en as test enable"
+
 # only the reset synchronizer stays out of the chains
 set unscanned {}
 foreach inst [$block getInsts] {
