@@ -98,30 +98,31 @@ stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis"
 
 # Supply bumps stand on a 43.2 um checkerboard, twice the M9 strap pitch, each over a strap of its own rail. A bump's
-# 16 um pad is fed at four points along that strap.
+# 16 um pad is fed at four points along that strap. The points are written by scripts/bump_sites.py from the
+# placed DEF and must be written again when the outline or the M9 straps move.
 [power.sources]
 VDD = [
-  ["M9", 30.96, 18.84], ["M9", 30.96, 22.84], ["M9", 30.96, 26.84], ["M9", 30.96, 30.84],
-  ["M9", 117.36, 18.84], ["M9", 117.36, 22.84], ["M9", 117.36, 26.84], ["M9", 117.36, 30.84],
-  ["M9", 203.76, 18.84], ["M9", 203.76, 22.84], ["M9", 203.76, 26.84], ["M9", 203.76, 30.84],
-  ["M9", 290.16, 18.84], ["M9", 290.16, 22.84], ["M9", 290.16, 26.84], ["M9", 290.16, 30.84],
-  ["M9", 74.16, 62.04], ["M9", 74.16, 66.04], ["M9", 74.16, 70.04], ["M9", 74.16, 74.04],
-  ["M9", 160.56, 62.04], ["M9", 160.56, 66.04], ["M9", 160.56, 70.04], ["M9", 160.56, 74.04],
-  ["M9", 246.96, 62.04], ["M9", 246.96, 66.04], ["M9", 246.96, 70.04], ["M9", 246.96, 74.04],
-  ["M9", 30.96, 105.24], ["M9", 30.96, 109.24], ["M9", 30.96, 113.24], ["M9", 30.96, 117.24],
-  ["M9", 117.36, 105.24], ["M9", 117.36, 109.24], ["M9", 117.36, 113.24], ["M9", 117.36, 117.24],
-  ["M9", 203.76, 105.24], ["M9", 203.76, 109.24], ["M9", 203.76, 113.24], ["M9", 203.76, 117.24],
-  ["M9", 290.16, 105.24], ["M9", 290.16, 109.24], ["M9", 290.16, 113.24], ["M9", 290.16, 117.24]
+  ["M9", 30.96, 15.60], ["M9", 30.96, 19.60], ["M9", 30.96, 23.60], ["M9", 30.96, 27.60],
+  ["M9", 117.36, 15.60], ["M9", 117.36, 19.60], ["M9", 117.36, 23.60], ["M9", 117.36, 27.60],
+  ["M9", 203.76, 15.60], ["M9", 203.76, 19.60], ["M9", 203.76, 23.60], ["M9", 203.76, 27.60],
+  ["M9", 290.16, 15.60], ["M9", 290.16, 19.60], ["M9", 290.16, 23.60], ["M9", 290.16, 27.60],
+  ["M9", 74.16, 58.80], ["M9", 74.16, 62.80], ["M9", 74.16, 66.80], ["M9", 74.16, 70.80],
+  ["M9", 160.56, 58.80], ["M9", 160.56, 62.80], ["M9", 160.56, 66.80], ["M9", 160.56, 70.80],
+  ["M9", 246.96, 58.80], ["M9", 246.96, 62.80], ["M9", 246.96, 66.80], ["M9", 246.96, 70.80],
+  ["M9", 30.96, 102.00], ["M9", 30.96, 106.00], ["M9", 30.96, 110.00], ["M9", 30.96, 114.00],
+  ["M9", 117.36, 102.00], ["M9", 117.36, 106.00], ["M9", 117.36, 110.00], ["M9", 117.36, 114.00],
+  ["M9", 203.76, 102.00], ["M9", 203.76, 106.00], ["M9", 203.76, 110.00], ["M9", 203.76, 114.00],
+  ["M9", 290.16, 102.00], ["M9", 290.16, 106.00], ["M9", 290.16, 110.00], ["M9", 290.16, 114.00]
 ]
 VSS = [
-  ["M9", 70.96, 18.84], ["M9", 70.96, 22.84], ["M9", 70.96, 26.84], ["M9", 70.96, 30.84],
-  ["M9", 157.36, 18.84], ["M9", 157.36, 22.84], ["M9", 157.36, 26.84], ["M9", 157.36, 30.84],
-  ["M9", 243.76, 18.84], ["M9", 243.76, 22.84], ["M9", 243.76, 26.84], ["M9", 243.76, 30.84],
-  ["M9", 27.76, 62.04], ["M9", 27.76, 66.04], ["M9", 27.76, 70.04], ["M9", 27.76, 74.04],
-  ["M9", 114.16, 62.04], ["M9", 114.16, 66.04], ["M9", 114.16, 70.04], ["M9", 114.16, 74.04],
-  ["M9", 200.56, 62.04], ["M9", 200.56, 66.04], ["M9", 200.56, 70.04], ["M9", 200.56, 74.04],
-  ["M9", 286.96, 62.04], ["M9", 286.96, 66.04], ["M9", 286.96, 70.04], ["M9", 286.96, 74.04],
-  ["M9", 70.96, 105.24], ["M9", 70.96, 109.24], ["M9", 70.96, 113.24], ["M9", 70.96, 117.24],
-  ["M9", 157.36, 105.24], ["M9", 157.36, 109.24], ["M9", 157.36, 113.24], ["M9", 157.36, 117.24],
-  ["M9", 243.76, 105.24], ["M9", 243.76, 109.24], ["M9", 243.76, 113.24], ["M9", 243.76, 117.24]
+  ["M9", 70.96, 15.60], ["M9", 70.96, 19.60], ["M9", 70.96, 23.60], ["M9", 70.96, 27.60],
+  ["M9", 157.36, 15.60], ["M9", 157.36, 19.60], ["M9", 157.36, 23.60], ["M9", 157.36, 27.60],
+  ["M9", 243.76, 15.60], ["M9", 243.76, 19.60], ["M9", 243.76, 23.60], ["M9", 243.76, 27.60],
+  ["M9", 27.76, 58.80], ["M9", 27.76, 62.80], ["M9", 27.76, 66.80], ["M9", 27.76, 70.80],
+  ["M9", 114.16, 58.80], ["M9", 114.16, 62.80], ["M9", 114.16, 66.80], ["M9", 114.16, 70.80],
+  ["M9", 200.56, 58.80], ["M9", 200.56, 62.80], ["M9", 200.56, 66.80], ["M9", 200.56, 70.80],
+  ["M9", 286.96, 58.80], ["M9", 286.96, 62.80], ["M9", 286.96, 66.80], ["M9", 286.96, 70.80],
+  ["M9", 70.96, 102.00], ["M9", 70.96, 106.00], ["M9", 70.96, 110.00], ["M9", 70.96, 114.00],
+  ["M9", 157.36, 102.00], ["M9", 157.36, 106.00], ["M9", 157.36, 110.00], ["M9", 157.36, 114.00],
+  ["M9", 243.76, 102.00], ["M9", 243.76, 106.00], ["M9", 243.76, 110.00], ["M9", 243.76, 114.00]
 ]
