@@ -23,12 +23,20 @@ step() {
     fi
 }
 
+# sources
 step model-test make model-test
-step signoff-design-bench make signoff-ci
+step bench make bench
+step unit-tests make unit-tests
+step reset-x make reset-x
+step signoff-design-bench-mutants make signoff-ci
+
+# implementation through placement
 step synthesis make synth
 step placement make place
 step check-floorplan make check-floorplan
 step equivalence make equivalence
+step scan-shift make scan-shift
+step pass-through-proof make pass-through-proof
 step signoff-early make early
 
 if [ "$failed" -gt 0 ]; then
