@@ -2,11 +2,11 @@
 Ruhr-DET Integration Notes
 ============================
 
-Ruhr-DET is delivered as a hard block with a fixed outline of about 255 × 102 um. It
-sits between the Gram block on its east and the demapper on its west, and carries the
-FFT cluster's antenna-sample bus across from west to east. The ports, registers and
-stream rules are defined in the Ruhr-DET Interface Specification, and the arithmetic,
-floorplan and bus plan in the Ruhr-DET Specification.
+Ruhr-DET is delivered as a hard block with an outline of 324.0 × 129.6 um (2.5:1, long
+side west to east). It sits between the Gram block on its east and the demapper on its
+west, and carries the FFT cluster's antenna-sample bus across from west to east. The
+ports, registers and stream rules are defined in the Ruhr-DET Interface Specification,
+and the arithmetic, floorplan and bus plan in the Ruhr-DET Specification.
 
 Ports and edges
 ===============
@@ -22,12 +22,16 @@ north       AHB-Lite slave, ``hresetn``                ``hclk``    800 ps
 north       ``clk``, ``hclk``, ``rst_n``, scan
 ==========  =========================================  ==========  =====================
 
-No pins are placed on the south edge. Pin positions and layers are given in the LEF
-view. The outline and the pins are frozen with the RTL and do not change afterwards.
+The pins on the west and east edges are on M4, and those on the north edge on M5. No
+pins are placed on the south edge. The positions are those of run P6.
 
 Budgets count from the mean clock arrival at the block's registers. The chip's clock
 tree must therefore deliver ``clk`` and ``hclk`` to the block's pins earlier by the
-block's insertion delay, which the Liberty view states.
+block's insertion delay, which will be known once the block's clock tree is built.
+
+``ahb_hwdata`` and ``hresetn`` reach ``ahb_hreadyout`` and ``ahb_hresp`` in the same
+cycle through about 240 ps of logic, so the fabric must keep to the AHB-Lite budgets of
+800 ps on both sides.
 
 Clocks
 ======
@@ -35,7 +39,8 @@ Clocks
 ``clk`` runs at 1.0 GHz and ``hclk`` at 500 MHz. The block treats them as asynchronous
 and crosses between them only through its synchronizers and four-phase handshakes.
 No phase relation is needed, even where the chip derives both clocks from one source.
-In scan shift both clocks run at 100 MHz.
+The ``clk`` period must be below 4/3 of the ``hclk`` period, because the configuration
+crossing relies on it after a fabric reset. In scan shift both clocks run at 100 MHz.
 
 Resets
 ======
@@ -49,7 +54,9 @@ synchronized inside the block. Note that ``gram_ready``, ``mf_ready`` and
 ``hresetn`` is the fabric reset and must be released on an ``hclk`` edge, as AHB-Lite
 requires, because it is used without a synchronizer. The two resets can be applied in any
 order. After ``rst_n`` is released, the stream ports open only once the register file has
-sent its configuration, which needs ``hclk`` running and ``hresetn`` high.
+sent its configuration, which needs ``hclk`` running and ``hresetn`` high. The delay
+depends on the phase of the two clocks and is not bounded by the specification. A COMMIT written during a
+core reset is held and applies after it.
 
 Streams
 =======
@@ -98,14 +105,41 @@ are read from ERRORS (offset 0x10) and cleared by writing 1 to their bits.
 Scan
 ====
 
-The block has 12 scan chains of at most 800 flip-flops. Chains 0 to 10 are on ``clk``
-and chain 11 on ``hclk``. ``scan_en`` must be held at 0 in functional mode.
+The block has 32 scan chains of at most 800 flip-flops, and the longest holds 656 in run
+P6. Chains 0 to 30 are on ``clk`` and chain 31 on ``hclk``. ``scan_en`` must be held at 0
+in functional mode. In shift it also opens every clock gate of the block.
+
+State of the block
+==================
+
+The block is placed but not routed. The figures below come from synthesis run S2 and
+placement run P6.
+
+==============================  ==================================================
+item                            value
+==============================  ==================================================
+die                             324.0 × 129.6 um
+core                            319.68 × 125.28 um
+cells after synthesis           79,953, of which 803 are clock gates
+flip-flops                      20,394, of which 20,392 are in the scan chains
+placed instances                93,369, taps and buffers included
+SRAM macros                     16
+utilization                     52.4% at the floorplan, 54% after placement
+worst setup slack at SS         +29.5 ps with ideal clocks, no negative slack
+minimum period                  970.6 ps for ``clk``, 1,910 ps for ``hclk``
+worst hold slack                -9.3 ps with ideal clocks, from ``pass_in_data``
+                                to the west pass-through station
+==============================  ==================================================
+
+Hold is repaired after the clock tree. The clock tree, hold repair, routing, extraction
+and the GDS have not been run yet, and the block is not signed off.
 
 Hand-off views
 ==============
 
-The views are built from the repository by ``make views``. None of them is stored in the
-repository.
+None of the views has been built yet, and the repository has no make target for them
+yet. The block will be delivered with the views below, built from the repository and not
+stored in it.
 
 ==============  ================================================================
 view            contents
@@ -126,7 +160,9 @@ are estimates.
 Power and IR drop
 =================
 
-The supply pins are on M9. The block's grid is signed off with a static drop of at most
-3% on each rail, measured from the block's M9 pins, with 5 mW for each 256×64 macro and 3 mW
-for each smaller one. This 3% is the block's share. The drop in the chip's grid up to the
-block's pins adds to it, and the chip's budget must hold both together.
+The supply pins are on M9. The block's grid must keep the static drop within 3% on each
+rail, measured from the block's M9 pins, with 5 mW for each 256×64 macro and 3 mW for
+each smaller one. The analysis feeds the grid at bump sites on a 43.2 um checkerboard,
+twice the M9 strap pitch. The drop has not been measured yet, because it needs a routed
+layout. This 3% is the block's share. The drop in the chip's grid up to the block's pins
+adds to it, and the chip's budget must hold both together.

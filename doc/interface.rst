@@ -62,7 +62,7 @@ port                     dir  width  clock          edge   budget
 
 The path from ``rst_n`` to its endpoints inside the block, including the stream
 handshakes that it forces low, is bounded to one ``clk`` period. The scan budgets are 40%
-of the 10 ns shift period. Scan chains 0 to 10 are clocked by ``clk`` and chain 11 by
+of the 10 ns shift period. Scan chains 0 to 30 are clocked by ``clk`` and chain 31 by
 ``hclk``, and both clocks run at 100 MHz in shift mode. The exponents are signed 8-bit
 values. ``ahb_hburst`` and ``ahb_hprot`` are accepted and ignored.
 
@@ -167,7 +167,8 @@ following rules apply.
 
 ``gram_ready`` is low while the core is in reset, until the first configuration after
 the reset has arrived, while its skid buffer is full, and at the first beat of a block
-until a descriptor and a Gram bank half are free. ``mf_ready`` is low in reset, until the
+until a descriptor is free. The skid buffer fills while the load of a block waits for
+its Gram bank half or for a running Cholesky. ``mf_ready`` is low in reset, until the
 first configuration, while its skid buffer or the vector ring is full, and at the first
 beat of a block until the Gram block of the same number has started. A Gram source must
 therefore never wait for the matched-filter stream.
@@ -207,7 +208,8 @@ commit until the core's acknowledge has returned. After a fabric reset it reads 
 the first cycle after the release, because the automatic commit starts then, so a COMMIT
 write at that time gets ERROR. The ERRORS bits are sticky and are cleared by writing 1.
 The error events of a block occur before its last estimate beat, and its bits are set in
-ERRORS no later than 32 ``hclk`` cycles after that beat.
+ERRORS no later than 32 ``hclk`` cycles after that beat. In the control plane's unit
+testbench an event showed in ERRORS within 6 ``hclk`` cycles of its pulse.
 
 Transfers
 ---------
@@ -219,7 +221,10 @@ the same register returns the written value. ``ahb_hrdata`` is defined only in t
 phase of a read that gets OKAY.
 
 An ERROR response takes two cycles, ``ahb_hreadyout`` low with ``ahb_hresp`` high and then
-both high, and the transfer changes nothing.
+both high, and the transfer changes nothing. The write data decide the response in the
+first cycle of the data phase, and ``hresetn`` forces an OKAY, so ``ahb_hwdata`` and
+``hresetn`` reach ``ahb_hreadyout`` and ``ahb_hresp`` through about 240 ps of logic. With
+the input and output budgets of 800 ps each this path fits into the ``hclk`` period.
 
 =====================================================  ===========================
 transfer                                               response
@@ -264,19 +269,26 @@ event                       behaviour at the ports
 ``rst_n`` low               AHB-Lite works normally. Registers keep their values, and
                             STATUS.CORE_RESET reads 1 after the synchronizer delay.
 ``rst_n`` rises             The core leaves reset two ``clk`` edges later. The readies
-                            stay low until the automatic commit has delivered LAYERS and
-                            BLOCK_SIZE. The first beats then start new blocks on both
-                            input streams.
+                            stay low until a configuration has arrived, either from the
+                            automatic commit or from a COMMIT written during the reset.
+                            The first beats then start new blocks on both input
+                            streams.
 ``hresetn`` low             ``ahb_hreadyout`` stays high and ``ahb_hresp`` low. Registers
                             return to their reset values. The streams continue.
 ``hresetn`` rises           An AHB-Lite transfer in the first cycle is taken normally. The
                             automatic commit sends K = 16 and B = 144 to the core.
 ==========================  ============================================================
 
-The delay from the release of ``rst_n`` to the readies rising depends on the
-synchronizers and the ``hclk`` period. It is derived at about 16 ``clk`` cycles and is not
-a specified bound. While ``hresetn`` is low no configuration can be sent, and a core that
-has left reset keeps its readies low until the fabric is out of reset.
+The delay from the end of the core reset to the readies rising depends on the
+synchronizers, the phase of the two clocks and the ``hclk`` period, and no bound is
+specified. While
+``hresetn`` is low no configuration can be sent, and a core that has left reset keeps
+its readies low until the fabric is out of reset.
+
+The ``clk`` period must be below 4/3 of the ``hclk`` period. After the release of
+``hresetn`` the configuration crossing starts no request for three ``hclk`` cycles, and
+only under this condition has a request cut by the fabric reset left the core's capture
+register by then.
 
 The pass-through is not affected by either reset.
 
@@ -307,6 +319,9 @@ Requests that meet
        pair in both cases.
    * - A core reset ends while LAYERS or BLOCK_SIZE holds a staged value not yet committed.
      - The automatic commit sends the staged values, which then apply.
+   * - COMMIT is written while the core is in reset.
+     - The pair is held and sent once the core is out of reset, and it applies from the
+       first block. No automatic commit follows.
    * - A write of 1 to an ERRORS bit meets a new error event of that kind in the same
        cycle.
      - The new event wins and the bit stays set.

@@ -13,15 +13,17 @@ Detection" (subsection "Hybrid Method") of "Efficient DSP and Circuit Architectu
 Massive MIMO: State-of-the-Art and Future Directions".
 
 The slice is implemented in ASAP7 at 1.0 GHz and placed flat as one sign-off level,
-``ruhr_det``. It contains about 50,000 standard cells and 16 SRAM macros. The ports,
-stream formats and registers are defined in the Ruhr-DET Interface Specification.
+``ruhr_det``. It contains about 80,000 standard cells (79,953 after synthesis in run S2,
+803 of them clock gates) and 16 SRAM macros. The ports, stream formats and registers are
+defined in the Ruhr-DET Interface Specification.
 
 Data distribution
 =================
 
 The datapath is a linear chain of N complex multiply-accumulate nodes (parameter
-``NODE_COUNT``). N = 4 is the only value built and verified. Node 0 stands at the east
-end next to the head unit, and node N-1 at the west end next to the output unit.
+``NODE_COUNT``). Only N = 4 is supported, because the index arithmetic of the nodes and
+the sequencer assumes four nodes. Node 0 stands at the east end next to the head unit,
+and node 3 at the west end next to the output unit.
 
 Index j of the matrix and of each vector is owned by node j mod N. The owner of j holds
 column j of A during the Cholesky, column j of L for forward substitution, row j of L for
@@ -41,15 +43,17 @@ unit                          place       function
 input unit                    east        skid buffers on both input streams, beat
                                           counting and framing checks, block
                                           descriptors, node input bus
-sequencer                     east        microcoded schedule of the Cholesky and both
-                                          substitutions, issued as tags that travel
-                                          with the data
-reciprocal square root        east        one pipelined unit (``rsqrt_unit``) for all
-                                          pivots, fixed latency of 6 cycles
-node (N copies)               chain       CMAC with one operation a cycle, pivot scaler
-                                          (real by complex), operand registers, eight
-                                          reciprocal registers, column buffer, bank
-                                          control, four SRAMs
+sequencer                     east        starts each Cholesky and each forward and
+                                          back round with a command on the pivot
+                                          broadcast
+pivot unit                    east        reciprocal square root (``rsqrt_unit``,
+                                          fixed latency of 6 cycles) for all pivots,
+                                          scaling of the column entries by r(j)
+node (N copies)               chain       CMAC with one operation a cycle, scaler for
+                                          z and x (real by complex), item queues,
+                                          eight reciprocal registers, bank control,
+                                          four SRAMs, and in nodes 0 and 3 a round
+                                          generator (``round_source``)
 output unit                   west        gathers one entry from each node a beat,
                                           applies the output exponent, drives the
                                           estimate stream
@@ -60,13 +64,13 @@ pass-through                  west, east  two stations of flip-flops for the FFT
                                           cluster's 529-bit bus
 ============================  ==========  ==============================================
 
-The input unit, sequencer and reciprocal square root unit together form the head unit.
+The input unit, sequencer and pivot unit together form the head unit.
 SRAMs, clock gates and synchronizers are instantiated only through their wrappers
 (``sram_gram``, ``sram_factor``, ``sram_vector``, ``clock_gate``, ``sync_2ff`` and
 ``reset_sync``).
 
-A tag carries the operation code, the index j, the vector slot, the bank half and the
-descriptor number of the block that the operation belongs to.
+Work moves along the chain as items, each of which carries the descriptor number of its
+block. The item format is given in section "Schedule and throughput".
 
 Number formats and arithmetic
 =============================
@@ -190,8 +194,15 @@ The error vector magnitude of a block is 10 log\ :sub:`10` (Σ \|x - x\ :sub:`re
 x\ :sub:`ref` is the double-precision solution of A x = y for the same quantized inputs
 (lower triangle and real diagonal as received). It must be -40 dB or better for each
 block of the standard test set that the reference model generates with fixed seeds.
-Blocks that set the pivot error are excluded. The measured figure is reported by the
-model's run and is not stated here until that run has been recorded.
+Blocks that set the pivot error are excluded. The model's self-check measures -60.6 dB
+for the worst block of the workload case and -60.7 dB over the case. No block of the
+other cases is worse than -60.1 dB.
+
+Over every pivot from 1 to 2\ :sup:`22` - 1 the reciprocal square root defined above has
+a worst relative error of 3.58e-4 against 1/sqrt(d), as the model's self-check measures.
+``rsqrt_unit`` is held to the definition by the testbench, whose estimates match the model
+bit for bit. An exhaustive comparison over all 2\ :sup:`24` inputs was made while the unit was
+written, but its harness is not kept in the repository.
 
 Block descriptors
 =================
@@ -226,9 +237,9 @@ checked. A last flag on any other beat, or none on the counted final beat, sets 
 sticky framing error of that stream, and the data are used as received. One bad flag
 therefore costs at most the error bit, and later blocks stay paired.
 
-The sequencer, the vector path and the output unit read the descriptor through the
-descriptor number in the tag. Layer count and block size are thereby fixed per block,
-and a change of configuration cannot split a block.
+The sequencer, the nodes and the output unit read the descriptor through the descriptor
+number that every command and item carries. Layer count and block size are thereby fixed
+per block, and a change of configuration cannot split a block.
 
 Memories
 ========
@@ -238,9 +249,10 @@ Each node has four single-port SRAMs, 16 macros at N = 4.
 ========  ===================  ============  ======  ==========================================
 bank      macro                size (um)     words   contents
 ========  ===================  ============  ======  ==========================================
-Gram      ``fakeram_256x64``   16.72 × 42.0  256×64  two halves, each with A of one block
-                                                     (updated in place) and then the
-                                                     scratch of its substitution
+Gram      ``fakeram_256x64``   16.72 × 42.0  256×64  A of two blocks in the lower 128
+                                                     words (updated in place), and the
+                                                     substitution scratch in the upper
+                                                     128 words
 factor    ``fakeram7_128x64``  16.72 × 21.6  128×64  two halves, the factor in use and the
                                                      next one
 vector    ``fakeram7_256x32``  8.36 × 42.0   256×32  ring of 64 vector slots with y(j),
@@ -270,9 +282,9 @@ the vector's number since the core reset, modulo 64. Each 64-bit word holds re i
 =======  ============================  ===================================================
 bank     word address                  contents
 =======  ============================  ===================================================
-Gram     128h + 16c + i                A(i, 4c+p) for i >= 4c+p, from load to the end of
+Gram     64h + 16c + i                 A(i, 4c+p) for i >= 4c+p, from load to the end of
                                        the Cholesky
-Gram     128h + 64q + 4v + c           substitution scratch for vector v (0 to 15) of
+Gram     128 + 64q + 16c + v           substitution scratch for vector v (0 to 15) of
                                        the group and index 4c+p, with q = 0 for the
                                        forward partial sum s and q = 1 for the back
                                        partial correction c
@@ -284,15 +296,17 @@ forward  4·slot + c                    z(4c+p)
 =======  ============================  ===================================================
 
 At K = 16 node p holds 36 - 4p column entries and 24 + 4p row entries, 60 of the 64
-words of a factor half. A Gram half holds at most 40 entries of A (node 0) during the load
-and the Cholesky. During the substitution it holds the 128 scratch words of one slot, 64
-forward partial sums and 64 back partial corrections.
+words of a factor half. A Gram half of 64 words holds at most 40 entries of A (node 0).
+The scratch holds 64 forward partial sums and 64 back partial corrections, one for each
+of the node's four indices and the 16 vectors of a group. The forward words serve the
+group in its forward pass and the back words the group in its back pass.
 
-The Gram half of a block serves as scratch while the block is solved. A half takes a new
-Gram matrix only after the substitution that used it as scratch has finished its last
-round, and ``gram_ready`` stays low at a block's first beat until then. The factor half
-of the same parity is free at that point. A vector slot is reused only after the output
-unit has read x from it, and ``mf_ready`` stays low while the ring is full.
+The Gram load of block n waits until the Cholesky of block n-2 has finished with the same
+half, and it pauses while any Cholesky runs. The waiting beats fill the skid buffer,
+which then holds ``gram_ready`` low. The Cholesky of block n starts once its matrix is
+loaded and block n-2 has sent its last estimate beat, which frees factor half n mod 2. A
+vector slot is reused only after the output unit has read x from it, and ``mf_ready``
+stays low while the ring is full.
 
 Schedule and throughput
 =======================
@@ -302,55 +316,25 @@ the interval at which the slice completes blocks, because the chip's slice count
 from it. The figure ``bench_rb_cycles`` is the largest number of ``clk`` cycles between
 the last estimate beats of two consecutive blocks in the sustained run (K = 16, B = 144,
 inputs always valid, ``estimate_ready`` always high, at least four blocks). Its limit is
-11,000. The latency of a block is not specified.
+11,000. The first block after a reset has no predecessor and is not counted. The latency
+of a block is not specified.
 
-Per-node budget
----------------
+Substitution
+------------
 
-An index costs K - 1 CMAC operations a vector, K - 1 - j in the forward pass and j in the
-back pass. At K = 16 and N = 4 each node owns four indices and carries 60 operations a
-vector. The pivot scaler runs beside the CMAC, and reciprocals are read from registers.
-The factor bank's port is used by the CMAC in each operation and by the factor writes of
-the next block's Cholesky.
+Vectors are solved in groups of V = 16. The forward pass of a group runs in R = ⌈K/4⌉
+rounds, and round k covers indices 4k to 4k+3. A forward round streams through the chain
+from node 0 to node 3, and the back rounds run in descending order from node 3 to node 0.
+The sequencer starts each round with a command on the pivot broadcast. The round
+generator (``round_source``) in node 0 then issues the items of a forward round, and the
+one in node 3 those of a back round.
 
-================================================  ==========================
-item                                              cycles per block and node
-================================================  ==========================
-substitutions, 144 × 60                           8,640
-Cholesky trailing updates, at most (node 2)       176
-factor writes on the factor bank's port           64
-reciprocal reads                                  0 (registers)
-total                                             8,880
-limit at N = 4                                    11,000
-left for slot skew, fill and drain                2,120 (19%)
-================================================  ==========================
-
-The next block's Gram load, the scratch traffic and the Cholesky's reads and writes of A
-use the Gram bank's port, which the substitution does not need. The block time follows
-the node that owns the most indices. At K = 16 it is 8,640 cycles of CMAC work at N = 4
-and at N = 5, and 12,960 at N = 3, which misses the limit.
-
-Planned substitution schedule
------------------------------
-
-A schedule that runs each vector around the ring deadlocks or leaves most CMAC cycles
-idle, so vectors are processed in groups of V = 16. The forward pass of a group runs in
-R = ⌈K/4⌉ rounds. Round k covers indices 4k to 4k+3 and passes through the chain from
-node 0 to node 3 as one stream of V vectors. The back pass runs its rounds in descending
-order of indices from node 3 to node 0.
-
-At the end of a round, the running sums for later indices are sent back to their owners
-on the return path and kept in the scratch half of the Gram bank as full-precision
-partial sums. They are added when the next round's stream passes the owner. No stream
-wraps around the ring.
-
-Forward round k of group g and back round R-1-k of group g-1 share one slot. Each node
-then has the same work in a slot, V × (27 - 8k) operations at K = 16, and the CMAC stays
-busy. A node arbitrates its CMAC between the two streams, with flow control on the chain
-links.
+Forward round k of a group runs alongside back round R-1-k of the previous group. The
+CMAC of each node takes the two streams in turn (round robin), and every node has the
+same work in such a pair of rounds. A block of 144 vectors is 9 groups.
 
 ====  ===============  ===============  ==================  ======================
-slot  forward indices  back indices     operations a        cycles a node at
+pair  forward indices  back indices     operations a        cycles a node at
                                         vector and node     V = 16
 ====  ===============  ===============  ==================  ======================
 0     0 to 3           15 to 12         27                  432
@@ -359,34 +343,99 @@ slot  forward indices  back indices     operations a        cycles a node at
 3     12 to 15         3 to 0           3                   48
 ====  ===============  ===============  ==================  ======================
 
-A block of 144 vectors is 9 groups, 36 slots and 8,640 cycles of CMAC work a node. The
-2,120 cycles left in the budget allow about 58 cycles of skew, fill and drain a slot.
-These figures are derived from the schedule and are not measured.
+A round's running sums for the indices of later rounds are folded back to their owners
+over the return path, which has one station at mid-block. Folds of forward rounds leave
+node 3 toward the east, and folds of back rounds leave node 0 toward the west. Each sum
+is written into the scratch of the owner's Gram bank at word 128 + 64q + 16c + v (see
+"Memory maps"). When the next round's stream passes the owner, its CMAC adds the stored
+value, and the scaler reads it for the owner's own operation. No stream wraps around the
+chain.
 
-Pivot loop
-==========
+Items
+-----
 
-The reciprocal square root of a diagonal must be usable in every node at most 12 cycles
-after the last accumulation of that diagonal. The path is planned as follows.
+An item is 66 bits wide. The bank halves of an item follow from its descriptor number,
+and the sender works out the flags for the receiver.
 
-==================================================================  ======
-step                                                                cycles
-==================================================================  ======
-last accumulation of a(j,j) registered in the owning node           0
-owner to head, one station at mid-block                             2
-reciprocal square root (normalize, seed, Newton-Raphson, shift)     6
-head to all nodes, one station at mid-block                         2
-capture in the node's pivot register                                1
-total                                                               11
-==================================================================  ======
+=============  ====  ================================================================
+field          bits  contents
+=============  ====  ================================================================
+flags          4     MAC item: pass, next own, scratch, last. Own item: needs upper,
+                     counts, scratch, MACs follow
+descriptor     2     descriptor number of the block
+round          2     round k
+vector slot    6     vector number modulo 64
+index          4     index j
+value          48    complex running value, 24-bit re and im
+=============  ====  ================================================================
 
-The owner of column j sends d(j) on the pivot request bus, followed by the rest of column
-j, one entry a cycle. The head returns r(j) on the pivot broadcast bus, followed by the
-column scaled by r(j). On both buses d(j) and r(j) take priority over column entries.
-Each node keeps the entries of its rows, the column owner keeps its column, and all nodes
-hold the column in their column buffers for the update of their trailing columns.
-The update of a(j+1,j+1) is issued first. An assertion in the RTL checks the 12-cycle
-bound in each Cholesky.
+Flow control
+------------
+
+Items move from node to node on credits, and each queue returns a credit to the sending
+node when an entry leaves it.
+
+=========================================  ===========================
+queue in each node                         entries
+=========================================  ===========================
+forward MAC items, back MAC items          8 each
+forward own items, back own items          2 each
+z and x results, scaler to CMAC            3 each
+folds from the east, folds from the west   1 each
+=========================================  ===========================
+
+The end nodes send an owner at most one fold every 4 cycles, or every 8 cycles while a
+Cholesky runs. A waiting fold gets the owner's Gram port within 3 cycles, or 5 while a
+Cholesky runs, so one entry is enough. The order of work inside a node is kept by counters
+of vectors loaded, forward folds, back folds, back results of higher indices and estimates
+read out.
+
+A bank access that an operation needs at a fixed time is decided when the operation
+issues. Folds, input writes and factor writes are flexible, and while one of them is
+pending, no new fixed access to that bank is issued.
+
+Per-node budget
+---------------
+
+An index costs K - 1 CMAC operations a vector, K - 1 - j in the forward pass and j in the
+back pass. At K = 16 and N = 4 each node owns four indices and carries 60 operations a
+vector. Reciprocals are read from registers.
+
+==================================================  ===========================
+item at K = 16, B = 144                             cycles per block and node
+==================================================  ===========================
+CMAC operations, 144 × 60, one a cycle              8,640
+Cholesky trailing updates on the CMAC               about 204
+scaler operations, 144 × 8, on the scaler           1,152
+block time measured, bench run workload             9,612
+limit                                               11,000
+==================================================  ===========================
+
+The block time was measured on commit 0b13c9e, with the CMAC busy for about 90% of it.
+In the same run the first block after the reset has a latency of about 12,400 cycles. At
+N = 5 the CMAC work stays at 8,640 cycles, because one node still owns four indices, and
+at N = 3 it rises to 12,960 cycles, which misses the limit. Values of K below 16 give
+correct results, but the schedule is not tuned for them.
+
+Cholesky and pivot loop
+=======================
+
+The Cholesky of a block overlaps the substitution of the previous block and has priority
+over it on the CMAC. At K = 16 it takes about 1,400 cycles.
+
+Node 0 reads A(0,0) and sends it to the head on the pivot request bus. The head's
+reciprocal square root unit computes r(0) and broadcasts it. For each j the owner of
+column j then streams the column to the head, and the head scales each entry by r(j) and
+broadcasts it. Every node keeps the entries of its rows and the owner those of its
+column. Each node updates its own trailing columns with the broadcast entry, one update
+every 4 cycles, and the update that completes A(j+1,j+1) sends d(j+1) to the head
+directly.
+
+The reciprocal of a pivot must be usable in every node at most 12 cycles after the last
+accumulation of that pivot. In the bench runs it is usable after 11 cycles. An assertion
+in the RTL checks the 12-cycle bound for each node in every Cholesky, and it fails when
+the bound is lowered to 10 or 9 cycles. Every item queue carries assertions against
+overflow and underflow.
 
 Clocks, resets and modes
 ========================
@@ -398,15 +447,18 @@ core       ``clk``    1.000 ns                                   30 ps / 8 ps
 fabric     ``hclk``   2.000 ns, asynchronous to ``clk``          60 ps / 8 ps
 =========  =========  =========================================  ============================
 
-Setup and hold are closed at SS, 0.63 V, 100 °C with 5% OCV, and hold also at FF. The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
-clocks at 10.000 ns). The implementation constraints leave ``scan_en`` free, so that shift
-paths are timed and repaired during implementation. The sign-off modes fix it by case
-analysis.
+Setup and hold are closed at SS, 0.63 V, 100 °C with 5% OCV, and hold also at FF. The
+modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both clocks at 10.000
+ns). The implementation constraints leave ``scan_en`` free, so that shift paths are timed
+and repaired during implementation. The sign-off modes fix it by case analysis.
 
-Each node and each bank has a clock gate (``clock_gate`` around the kit's ICG
-cell), whose test enable is ``scan_en``. The wrapper ORs the enable with the domain's
-synchronous reset, because a register behind a closed gate would otherwise miss its
-reset.
+Each node and each of its banks has an instantiated clock gate (``clock_gate`` around
+the kit's ICG cell), 20 in all, whose test enable is ``scan_en``. The wrapper ORs the
+enable with the domain's synchronous reset, because a register behind a closed gate would
+otherwise miss its reset. Synthesis also infers a gate (``ICGx1_ASAP7_75t_L``) for every
+enable that at least 24 register bits share, which gives 803 gates in all (run S2).
+Synthesis ties the test enable of an inferred gate low, and the scan swap connects it to
+``scan_en`` so that the registers behind the gate shift.
 
 ``rst_n`` resets the core domain. It is asserted asynchronously and released through the
 two-stage ``reset_sync``. All other flip-flops reset synchronously from the released
@@ -421,11 +473,17 @@ synchronized request rises. Error events move from the core to the fabric over f
 handshakes as well. A reset of either side can drop a transfer but cannot create or
 corrupt one.
 
+A request cut by a fabric reset can still reach the core's capture register for about
+three ``clk`` cycles, so the crossing starts no new request until three ``hclk`` cycles
+after the release. This wait is long enough only while the ``clk`` period is below 4/3 of
+the ``hclk`` period, which holds at 1.0 and 2.0 ns.
+
 A core reset alone empties the datapath. Blocks in flight are dropped and their
 descriptors freed. The register file keeps its values and shows STATUS.CORE_RESET, and
 error events in flight may be lost. After the release the register file sends its current
 LAYERS and BLOCK_SIZE again (an automatic commit), and the stream ports stay closed until
-that pair has arrived.
+that pair has arrived. A COMMIT written while the core is in reset is held and sent after
+the release as the core's configuration, and no automatic commit follows it.
 
 A fabric reset alone returns the registers to their defaults while ``ahb_hreadyout``
 stays high. The core finishes its blocks with their descriptors. After the release the
@@ -522,35 +580,55 @@ Scan
 
 Full scan uses 32 chains of at most 800 flip-flops each, stitched in the layout flow.
 Chains 0 to 30 are on ``clk`` and chain 31 is on ``hclk``. The RTL declares
-``scan_in[31:0]`` and ``scan_out[31:0]`` and ties ``scan_out`` low until stitching.
-The chain count was fixed at the first synthesis, which gave about 20,600 flip-flops on
-``clk`` (runs/, first synthesis), so the clk chains average about 665 flip-flops.
+``scan_in[31:0]`` and ``scan_out[31:0]`` and ties ``scan_out`` low until stitching. The
+chain count was fixed after run S1, whose 20,260 flip-flops do not fit into 11 chains of
+800 on ``clk``. In run P6 the chains hold all 20,392 scan flip-flops, at most 656 in one
+chain.
 
 Only the two flip-flops of ``reset_sync`` stay out of the chains. A chain never ends on
 the first stage of a synchronizer, because the load of the scan output would then sit on
-that stage beside the second one. The pass-through stations are scan flip-flops without reset or enable, and their two-cycle
-proof is made with ``scan_en`` = 0.
+that stage beside the second one. The pass-through stations are scan flip-flops without
+reset or enable, and their two-cycle proof is made with ``scan_en`` = 0. The test enable
+of every clock gate, instantiated or inferred, is ``scan_en``.
 
 Floorplan
 =========
 
-The outline is a rectangle of 2.5:1, long side west to east, with a core of about
-255 × 102 um at a starting utilization of 52%.
+The outline is a rectangle of 2.5:1, long side west to east. The die is 324.0 × 129.6 um,
+and the core is 319.68 × 125.28 um, 2.16 um inside each die edge (run P6).
 
 =====================================  ===============  ===================================
 quantity                               value            derivation
 =====================================  ===============  ===================================
-flip-flops                             about 5,000      of which 1,058 in the pass-through
-scan flip-flop area                    1,823 um²        5,000 × 1.35 × 0.27 um
-standard-cell area                     about 6,500 um²  flip-flops plus logic, range 5,870
-                                                        to 6,770 um²
-macro area                             7,063 um²        4 × (702.2 + 361.2 + 2 × 351.1)
-core area at 52%                       26,080 um²       (6,500 + 7,063) / 0.52
-core                                   255 × 102 um     2.5:1, 26,010 um², 52.1%
+flip-flops                             20,394           run S2, of which 1,058 in the
+                                                        pass-through
+standard-cell area after synthesis     12,380 um²       run S2, 79,953 cells
+macro area                             7,062 um²        4 × (702.2 + 361.2 + 2 × 351.1),
+                                                        by the macros' outlines (the
+                                                        libraries give 6,880 um²)
+cells and macros after the scan swap   20,987 um²       run P6, at the floorplan
+core area at 52%                       40,360 um²       20,987 / 0.52
+core                                   319.68 × 125.28  2.5:1 die, height step of
+                                       um               2.16 um, 40,050 um², 52.4%
+utilization after placement            54%              run P6
 =====================================  ===============  ===================================
 
-The flow places the core at 255.1 × 101.5 um inside a die of 259.4 × 105.8 um. The
-first synthesis sets the final cell area, and the outline is frozen with the RTL.
+The core height must be a multiple of 2.16 um, the least common multiple of the 0.27 um
+row height and the 0.144 um grid of the SRAM pins. The factor banks stand flush with the
+top of the core, and their origin snaps to the pin grid, so with any other height they
+stand off the core edge and the flow finds no free band between the macro rows (run P2).
+With the margin of 2.16 um on each side the die height is a multiple of 2.16 um as well,
+and the die width follows from the ratio. A die height of 129.6 um gives the utilization
+nearest to 52%. The next step, 131.76 um, would give 50.7%.
+
+The flip-flop count is four times the first estimate of 5,000, because the substitution
+runs as credit-controlled item streams. Each node carries about 3,900 flip-flops of
+queues and about 1,300 in its scaler and CMAC pipelines (run S1). Clock-gate inference
+reduced the cells of the same RTL from 98,947 to 79,953 and the cell area from 14,190 to
+12,380 um², and it turned the synthesis estimate from 10 ps short of the 1,000 ps period
+to 5 ps inside it (run S2). Gating every enable gave 2,763 gates and 79,280 cells, and a
+minimum of 8 bits gave 2,376 gates, so the minimum of 24 bits keeps almost all of the
+saving with far fewer gates.
 
 Macros
 ------
@@ -571,68 +649,68 @@ the pass-through station columns (8.1 um plus a 1.08 um row halo at each end).
 order  bank      node  place  pin edge faces    x from core edge (um)
 =====  ========  ====  =====  ================  =====================
 1      forward   3     MY     channel 1         9.2
-2      Gram      3     R0     channel 1         34.7
-3      vector    3     MY     channel 2         51.4
-4      vector    2     R0     channel 2         77.0
-5      Gram      2     MY     channel 3         85.3
-6      forward   2     R0     channel 3         119.2
-7      forward   1     MY     channel 4         127.6
-8      Gram      1     R0     channel 4         153.1
-9      vector    1     MY     channel 5         169.8
-10     vector    0     R0     channel 5         195.3
-11     Gram      0     MY     channel 6         203.7
-12     forward   0     R0     channel 6         237.6
+2      Gram      3     R0     channel 1         45.5
+3      vector    3     MY     channel 2         62.2
+4      vector    2     R0     channel 2         98.5
+5      Gram      2     MY     channel 3         106.9
+6      forward   2     R0     channel 3         151.5
+7      forward   1     MY     channel 4         159.9
+8      Gram      1     R0     channel 4         196.2
+9      vector    1     MY     channel 5         212.9
+10     vector    0     R0     channel 5         249.2
+11     Gram      0     MY     channel 6         257.6
+12     forward   0     R0     channel 6         302.2
 =====  ========  ====  =====  ================  =====================
 
-The twelve macros take 133.8 um of the 255.1 um row. With 18.4 um for the two end
-columns, the six channels get about 17.2 um each, 3.2 um above the minimum. The x values
-are derived from these widths before the origins are rounded up to the site grid. Each
-factor bank stands above the Gram bank of its node in the same orientation, so that both
-pin edges face one channel.
+The twelve macros take 133.8 um of the 319.68 um row. With 18.4 um for the two end
+columns, the six channels get 27.93 um each, 13.9 um above the minimum. The origins are
+rounded up to the site grid. Each factor bank stands above the Gram bank of its node in
+the same orientation, so that both pin edges face one channel.
 
-Between the south row (up to about 44 um from the die's south edge) and the factor banks
-(from about 82 um) a band of about 38 um runs free of macros along the whole block. At the
-M4 pitch of 48 nm it holds about 790 horizontal tracks. The head unit's logic stands in a
-strip of about 25 um at the east end of this band and the north rows, and the output
-unit's logic in a strip of about 12 um at the west end. The node logic fills the channels
-and the band next to its banks.
+Between the south row (up to 44.16 um from the die's south edge) and the factor banks
+(from 105.84 um) a band of 61.7 um runs free of macros along the whole block. At the M4
+pitch of 48 nm it holds about 1,280 horizontal tracks. Only the stations are fenced. The
+other logic, including the head unit, the output unit, the control plane and the nodes,
+is placed by timing-driven global placement in the channels and the band.
 
 Stations and pins
 -----------------
 
-Each pass-through station is a column of 529 flip-flops in the south rows at its edge,
-outside the macro row. The flip-flops take about 193 um², which a column of 8.1 um over
-the 42 um of the south band holds at about 57% density.
+Each pass-through station is a fence 8.1 um wide at its edge of the core, outside the
+macro row. It reaches from the core's south edge to just above the highest pass-through
+pin, about 54 um from the die's south edge, and holds the station's 529 flip-flops and
+the buffers they drive.
 
-The other long-bus stations stand in the free band at the node boundaries, which lie near
-x = 68, 127.6 and 187 um. The boundary between nodes 2 and 1 is the middle of the block
-and holds the stations of the pivot request, pivot broadcast and return path.
+The other long-bus stations stand in fences in the free band at the node boundaries,
+which lie near x = 84.5, 159.9 and 235.3 um from the core's west edge. The boundary
+between nodes 2 and 1 is the middle of the block and holds the stations of the pivot
+request, pivot broadcast, return path and block information.
 
 The estimate stream and the pass-through input have their pins on the west edge, the two
-input streams and the pass-through output on the east edge, and AHB-Lite, clocks, resets
-and scan on the north edge. The south edge has no pins. The pass-through pins stand at
-equal heights on both edges, near the south edge. The ``clk`` pin sits at the middle of
-the north edge, so that the clock trunk reaches the west and east port registers with
-equal delay. The control plane is placed in the north rows near the AHB-Lite pins.
+input streams and the pass-through output on the east edge, all on M4. AHB-Lite, clocks,
+resets and scan have their pins on the north edge on M5. The south edge has no pins. The
+pass-through pins stand at equal heights on both edges, near the south edge. The ``clk``
+pin sits at the middle of the north edge, so that the clock trunk reaches the west and
+east port registers with equal delay.
 
 Long buses
 ==========
 
 Signals use M1 to M7. M8 and M9 carry power only. Above M4, M6 is the only horizontal
-layer for signals, and at 102 um it has about 1,590 tracks at its 64 nm pitch. The
-macros block M1 to M4 only, and M5 and above pass over them.
+layer for signals, and over the core height of 125.28 um it has about 1,950 tracks at its
+64 nm pitch. The macros block M1 to M4 only, and M5 and above pass over them.
 
-The pass-through takes M6 over the south band. At 75% of the tracks it crosses, 529
-wires need about 705 tracks, a band of about 45 um. North of it about 880 M6 tracks
-remain for the return path.
+The pass-through takes M6 over its stations, with jogs on M7. It may use at most 75% of
+the free M6 tracks there, and it uses 70% (runs P1 and P6). North of it about 1,100 M6
+tracks remain for the return path.
 
-Each station is a separate module instance of one flip-flop stage, placed by script, so that
-each station-to-station segment fits in one cycle. The segment between the two
+Each station is a separate module instance of one flip-flop stage, placed by script, so
+that each station-to-station segment fits in one cycle. The segment between the two
 pass-through stations carries repeaters only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 26 18 16 12
+   :widths: 16 14 24 18 14 14
 
    * - bus
      - width
@@ -644,51 +722,52 @@ pass-through stations carries repeaters only.
      - 529
      - west edge to east edge
      - 2, at the edges
-     - M6 over the south band
+     - M6, M7
      - first routed run
    * - node input bus
-     - 4 × 32 + 20
+     - 111, 77 and 43, and valid
      - east edge to each node, lanes end at their node
      - one at each node boundary
-     - M4 in the free band
+     - M4, M5
      - first routed run
    * - pivot request
-     - about 80
+     - 59 and valid
      - each node to the head
      - one at mid-block
-     - M4, M6
+     - M4 to M6
      - first routed run
    * - pivot broadcast
-     - about 80
+     - 49 and valid
      - head to all nodes
      - one at mid-block
-     - M4, M6
+     - M4 to M6
      - first routed run
    * - chain links
-     - about 80 each way
+     - 68 and 2 credits each way
      - each node to its neighbours
      - none
      - M4, M5
      - first routed run
    * - return path
-     - about 80 each way
+     - 58 each way
      - node 3 to node 0 and back
      - one at mid-block
-     - M6 north of the pass-through
+     - M6, M7
      - first routed run
    * - estimate gather
-     - 4 × 32 + 10
+     - 33 and a credit a lane
      - each node to the west edge, lanes start at their node
      - one at each node boundary
-     - M4 in the free band
+     - M4, M5
      - first routed run
 
 Routed lengths and the worst slack of each segment are entered from the first routed run
 and updated from the sign-off run. No route has been made yet.
 
-At the cut between nodes 1 and 2 the buses other than the pass-through need about 640
-wires (84 node input, 160 pivot, 160 chain link, 160 return path, 74 gather). The M4
-band offers about 790 tracks and M6 north of the pass-through about 880.
+At the cut between nodes 1 and 2 the buses other than the pass-through need about 540
+wires (78 node input, 110 pivot, 140 chain link, 116 return path, 68 gather and 25 for
+block information and credits). The M4 band offers about 1,280 tracks and M6 north of the
+pass-through about 1,100.
 
 Power grid and IR drop
 ======================
@@ -716,5 +795,6 @@ activity of the sustained run and has not been measured yet.
 Threshold voltages
 ==================
 
-SLVT cells may make up at most 28% of the cell count. LVT cells are not restricted. The
-split is reported from the first synthesis and from each routed run.
+SLVT cells may make up at most 28% of the cell count. LVT cells are not restricted.
+Synthesis maps to LVT cells only, so runs S1 and S2 contain no SLVT cells. The split is
+reported again from each routed run.
