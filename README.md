@@ -38,7 +38,8 @@ All figures come from commit `ff3223b` and the runs named in [runs/](runs/README
 | signal layers | M1 to M7, M8 and M9 for power | routing layers limited to M2 to M7, grid on M1, M2, M5, M7, M8, M9 | P6, floorplan check |
 | pass-through | exactly two cycles on the netlist | proved by trace and by equivalence | P6, pass-through proof |
 | static IR drop | at most 3% per rail | not measured (needs a routed layout) | none |
-| sign-off | SIGNOFF PASS | not run whole; lock, design, bench and mutants pass, early sign-off passes | CI |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off coverage check |
+| sign-off | SIGNOFF PASS | not run whole; lock, design, bench, coverage and mutants pass, early sign-off passes | CI |
 
 ## Status
 
@@ -57,7 +58,6 @@ Open, and listed in [signoff/pending](signoff/pending) with their figures:
 - The clock tree, hold repair, routing, GDS, extraction and the whole sign-off run, and with them the IR
   drop, the bus plan's routed lengths and segment slacks, and the hand-off views (GDS, LEF, Liberty,
   netlist, SPEF, SDC). The design is not signed off.
-- Coverage is not yet held to 90%; it is measured from RTL freeze on, which has not been declared.
 
 ## Building and testing
 
@@ -66,7 +66,7 @@ The test command, which the landing CI runs, is
     make ci
 
 It runs the model's self-check, the bench in the four-state simulator, the control plane's unit bench,
-the reset-X simulation, `signoff run signoff/ruhr_det.toml --only lock,design,bench,mutants`, synthesis,
+the reset-X simulation, `signoff run signoff/ruhr_det.toml --only lock,design,bench,coverage,mutants`, synthesis,
 the layout flow through detailed placement, the floorplan check, equivalence of the placed netlist with
 the RTL, the scan-shift simulation, the pass-through proof and `signoff run --early` on the placed DEF,
 and prints one pass and fail count. Single steps are `make synth`, `make place`, `make check-floorplan`,
