@@ -29,3 +29,7 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# the README's picture, from the placed design
+doc/images/placed.png: layout-picture scripts/shrink_png.py
+	python3 scripts/shrink_png.py $(BUILD)/flow/ruhr_det/placed.png $@ 600

@@ -11,7 +11,7 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), and chip 
 
 ![Placed layout, run P6](doc/images/placed.png)
 
-The picture shows the placement of run P6: Gram, vector and forward banks on the south edge, factor banks
+The picture (written by `make doc/images/placed.png`) shows the placement of run P6: Gram, vector and forward banks on the south edge, factor banks
 on the north edge, the pass-through stations in the south rows at both edges and the long-bus stations in
 columns at the node boundaries.
 
