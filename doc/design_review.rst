@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had taken no part in i
 worked from the requirements and the plan alone. They worked concrete cases through it
 and reported only faults that they could show. Findings R1 to R17 come from that review.
 The later changes to block descriptors, framing and the configuration crossing were
-reviewed in the same way, which gave cases S1 to S5. Findings D1 to D5 were made during
+reviewed in the same way, which gave cases S1 to S5. Findings D1 to D7 were made during
 the design, by its runs and checks. Each fix is part of the Ruhr-DET Specification, the
 Ruhr-DET Interface Specification, the RTL, the testbench or the layout flow.
 
@@ -234,3 +234,22 @@ made. The whole sign-off run has not been made.
      - The scan swap connects the test enable of every inferred gate to ``scan_en``.
      - Scan-shift simulation on the P6 netlist passed, 32 chains, 1,600 cycles at
        10 ns.
+   * - D6
+     - The held-entry path of the head's pivot broadcast (``pivot_unit``) is taken only
+       when a scaled column entry meets a reciprocal in the same cycle. With the 19-cycle
+       column window this never happens at any K, so the path cannot be reached, and a
+       mutant on it survives every test.
+     - low
+     - None yet. The design is not changed to remove a mutant; the path stays as a
+       guard and is listed as unreachable logic.
+     - Mutant check: survivor 13, argued unreachable from the RTL's fixed Cholesky
+       schedule.
+   * - D7
+     - Two mutants change only the timing of node 3 (a shorter first column window, and
+       a CMAC that always prefers the forward stream). Results stay bit-exact and the
+       block time stays under 11,000 cycles (9,631 and 10,219), so no test of the
+       specified behaviour can fail on them.
+     - low
+     - None. The specification leaves latency open, and the block-time limit still
+       holds under both.
+     - Mutant check: survivors 33/96 and 112, measured in simulation.

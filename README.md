@@ -55,6 +55,10 @@ Open, and listed in [signoff/pending](signoff/pending) with their figures:
 - The block is about 80,000 cells against a planned 50,000, because the credit-controlled substitution
   keeps queues in every node (run S1 has the breakdown). Three nodes would come nearer the size but miss
   the block time.
+- Four mutants survive the bench (the mutant check passes with 28 of 30 and 18 of 20). One sits on
+  a path of the head's pivot broadcast that the fixed Cholesky schedule never takes, and three change
+  only node 3's timing while results stay exact and the block time stays under 11,000 cycles. The
+  design review (D6, D7) gives the reasons.
 - The clock tree, hold repair, routing, GDS, extraction and the whole sign-off run, and with them the IR
   drop, the bus plan's routed lengths and segment slacks, and the hand-off views (GDS, LEF, Liberty,
   netlist, SPEF, SDC). The design is not signed off.
