@@ -2,19 +2,18 @@
 Ruhr-DET Design Review
 ======================
 
-The plan was reviewed before design work by reviewers who had taken no part in it and
-worked from the requirements and the plan alone. They worked concrete cases through it
-and reported only faults that they could show. Findings R1 to R17 come from that review.
-The later changes to block descriptors, framing and the configuration crossing were
-reviewed in the same way, which gave cases S1 to S5. Findings D1 to D7 were made during
-the design, by its runs and checks. Each fix is part of the Ruhr-DET Specification, the
-Ruhr-DET Interface Specification, the RTL, the testbench or the layout flow.
+Findings R1 to R17 come from the review of the plan, which was made from the requirements
+and the plan alone by working concrete cases through it. Cases S1 to S5 come from a second
+review of the plan, on block descriptors, framing and the configuration crossing. Findings
+D1 to D7 were made during the design, by its runs and checks. Each fix is part of the
+Ruhr-DET Specification, the Ruhr-DET Interface Specification, the RTL, the testbench or the
+layout flow.
 
 The last column names the test or run that covers each finding and its result. The
 bench has eleven runs, all of which pass in both simulators, and the pivot-loop assertion
 is checked in every Cholesky of every run. The strength of the bench is measured by the
-sign-off mutant check, which passes with 46 mutants caught, 6 proved equivalent, 1 set
-aside and 4 survivors still open. An entry marked "planned" names a run that has not been
+sign-off mutant check, which passes with 28 of 30 mutants caught over all modules and 18
+of 20 in control logic. Its four survivors are D6 and D7. An entry marked "planned" names a run that has not been
 made. The whole sign-off run has not been made.
 
 .. list-table::
