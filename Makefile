@@ -18,7 +18,7 @@ model-test:
 
 # sign-off checks that need only the sources
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,size,goals --out $(BUILD)/signoff/ci
 
 # constraints and taps on the placed design
 early: $(PLACED_DEF)

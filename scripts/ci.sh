@@ -28,10 +28,10 @@ step model-test make model-test
 step bench make bench
 step unit-tests make unit-tests
 step reset-x make reset-x
-step signoff-design-bench-mutants make signoff-ci
 
 # implementation through placement
 step synthesis make synth
+step signoff-sources make signoff-ci
 step placement make place
 step check-floorplan make check-floorplan
 step equivalence make equivalence

@@ -39,7 +39,7 @@ All figures come from commit `ff3223b` and the runs named in [runs/](runs/README
 | pass-through | exactly two cycles on the netlist | proved by trace and by equivalence | P6, pass-through proof |
 | static IR drop | at most 3% per rail | not measured (needs a routed layout) | none |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off coverage check |
-| sign-off | SIGNOFF PASS | not run whole; lock, design, bench, coverage and mutants pass, early sign-off passes | CI |
+| sign-off | SIGNOFF PASS | not run whole; lock, design, bench, coverage, mutants, size and goals pass, early sign-off passes | CI |
 
 ## Status
 
@@ -70,7 +70,7 @@ The test command, which the landing CI runs, is
     make ci
 
 It runs the model's self-check, the bench in the four-state simulator, the control plane's unit bench,
-the reset-X simulation, `signoff run signoff/ruhr_det.toml --only lock,design,bench,coverage,mutants`, synthesis,
+the reset-X simulation, synthesis, `signoff run signoff/ruhr_det.toml --only lock,design,bench,coverage,mutants,size,goals`,
 the layout flow through detailed placement, the floorplan check, equivalence of the placed netlist with
 the RTL, the scan-shift simulation, the pass-through proof and `signoff run --early` on the placed DEF,
 and prints one pass and fail count. Single steps are `make synth`, `make place`, `make check-floorplan`,
