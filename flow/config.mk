@@ -54,6 +54,21 @@ export TNS_END_PERCENT = 100
 # scan
 export MAX_SCAN_CHAIN = 800
 
+# clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# The stage scripts drop SDC_FILE before the clock tree, so the hooks that read
+# the constraints again after the tree take the path under this name.
+export FLOW_SDC_FILE = $(SDC_FILE)
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl
+export GDS_ALLOW_EMPTY = fakeram.*

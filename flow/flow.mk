@@ -22,8 +22,11 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS := $(wildcard flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/stations.tcl flow/pdn.tcl flow/pdn_stacks.tcl)
 PLACE_SCRIPTS := $(wildcard flow/first_place.tcl flow/scan_stitch.tcl flow/bus_layers.tcl $(PNR_NET_LAYERS_TCL))
+CTS_SCRIPTS := $(wildcard flow/clock_tree.tcl flow/cts.tcl)
+ROUTE_SCRIPTS := $(wildcard flow/route_layers.tcl)
+FINAL_SCRIPTS := $(wildcard flow/final.tcl)
 
-.PHONY: floorplan place check-floorplan layout-picture FORCE
+.PHONY: floorplan place cts global-route route final check-floorplan layout-picture FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -54,6 +57,33 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_RESULTS)/3_place.odb flow/placed.tcl
 	PLACED_DEF=$(abspath $(PLACED_DEF)) PLACED_NETLIST=$(abspath $(PLACED_NETLIST)) \
 	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/placed.tcl RUN_LOG_NAME_STEM=3_7_placed \
 		|| { rm -f $(PLACED_DEF) $(PLACED_NETLIST); exit 1; }
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FLOW_OUTPUT)/final.def $(FLOW_OUTPUT)/final.gds
+
+# the sign-off configuration reads the finished layout under these names
+$(FLOW_OUTPUT)/final.def: $(FLOW_RESULTS)/6_final.gds
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(FLOW_OUTPUT)/final.gds: $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(FLOW_MAKE) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(FLOW_MAKE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	$(FLOW_MAKE) do-final do-gds
 
 # floorplan and scan targets on the placed design, or on CHECK_DEF
 CHECK_DEF ?= $(PLACED_DEF)
