@@ -14,7 +14,8 @@ bench has eleven runs, all of which pass in both simulators, and the pivot-loop 
 is checked in every Cholesky of every run. The strength of the bench is measured by the
 sign-off mutant check, which passes with 28 of 30 mutants caught over all modules and 18
 of 20 in control logic. Its four survivors are D6 and D7. An entry marked "planned" names a run that has not been
-made. The whole sign-off run has not been made.
+made. The whole sign-off run was started on the routed trial R1, and its timing audit did
+not finish.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +61,8 @@ made. The whole sign-off run has not been made.
        both pivot paths are in the bus table, and input and gather lanes end at their
        node.
      - Floorplan check on P6 passed (banks flush with the south and north core
-       edges). Planned: global route with no overflow and the track demand at each
-       node boundary.
+       edges). Global route of R1 ended with no overflow (M4 33% and M6 42% used).
+       Planned: the track demand at each node boundary for the bus plan.
    * - R5
      - At N = 4 and K = 10 with dense packing, entry 0 of vector 1 is stream entry 10
        and lands on node 2, which does not own it. At N = 3 two lanes of a beat reach
@@ -85,8 +86,8 @@ made. The whole sign-off run has not been made.
      - high
      - The clock-gate wrapper ORs the enable with its domain's reset.
      - Bench run idle_reset and the reset-X simulation of the RTL and of the P6
-       netlist passed. Planned: gate-level simulation from random starts in the whole
-       sign-off run.
+       netlist passed. The sign-off gate simulation from random starts had no failing
+       item on the synthesized and the routed netlist of R1.
    * - R8
      - ``hresetn`` rises before ``hclk`` edge E1, and a two-stage synchronizer holds the
        slave in reset through E2. A write in the first cycle is dropped with an OKAY
@@ -131,7 +132,8 @@ made. The whole sign-off run has not been made.
      - medium
      - The flow's constraints leave ``scan_en`` free, and the sign-off modes fix it by
        case analysis.
-     - Planned: hold in ``shift`` at the fast corner in the whole sign-off run.
+     - Timed in ``shift`` at every corner in the sign-off run on R1, where hold is not
+       met yet (-35.7 ps at FF, input-port and scan-input paths), listed as open.
    * - R14
      - Each fakeram has its pins on one vertical M4 edge. Unrotated, the pins face rows
        4 to 13 um wide, which get no taps and have no room for hold buffers.

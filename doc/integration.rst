@@ -27,7 +27,8 @@ pins are placed on the south edge. The positions are those of run P6.
 
 Budgets count from the mean clock arrival at the block's registers. The chip's clock
 tree must therefore deliver ``clk`` and ``hclk`` to the block's pins earlier by the
-block's insertion delay, which will be known once the block's clock tree is built.
+block's insertion delay, about 300 ps for ``clk`` and 70 ps for ``hclk`` in the trial
+route R1, to be fixed by the final layout.
 
 ``ahb_hwdata`` and ``hresetn`` reach ``ahb_hreadyout`` and ``ahb_hresp`` in the same
 cycle through about 240 ps of logic, so the fabric must keep to the AHB-Lite budgets of
@@ -131,8 +132,11 @@ worst hold slack                -9.3 ps with ideal clocks, from ``pass_in_data``
                                 to the west pass-through station
 ==============================  ==================================================
 
-Hold is repaired after the clock tree. The clock tree, hold repair, routing, extraction
-and the GDS have not been run yet, and the block is not signed off.
+A first trial through the clock tree, routing and GDS (run R1) gave a ``clk`` insertion
+delay of 274 to 322 ps at the registers (slow corner) and met setup in every mode and
+corner of the sign-off run, at worst +43.9 ps. Hold is not met yet (-56.4 ps at SS,
+-35.7 ps at FF, on input-port and scan-input paths), the static drop is 4.14% on VDD and
+5.30% on VSS against 3%, and the block is not signed off.
 
 Hand-off views
 ==============

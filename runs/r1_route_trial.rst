@@ -138,3 +138,43 @@ mean. No sign-off check was run on this layout, so the port skew, the clock slew
 on VSS) take the supply from every top strap and are not the sign-off figure. The SRAMs have no GDS, so
 the merged GDS holds only their outlines. Equivalence, the scan-shift simulation and the pass-through
 proof were not run on the routed netlist.
+
+Sign-off run on R1
+------------------
+
+The whole sign-off run was started on the layout of R1 (``make final`` writes it where the sign-off
+configuration reads it). The lines below are from its report, in the order the checks finished::
+
+    PASS  size         2 of 2 items passed
+    OPEN  structure    4 of 6 items passed
+            fail constant_output: 11 constant outputs not listed under [[allow]]: ahb_hrdata[16] ...
+            fail unread_input: 28 unread inputs not listed under [[allow]]: ahb_haddr[12] ...
+    PASS  design, bench, coverage, mutants
+    OPEN  electrical   10 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst rebuffer1941/A 0.3316 ns (at most 0.32)
+            fail port_buffers: 407 ports meet logic with no buffer or pad between
+    OPEN  slack        36 of 42 items passed
+            fail hold/func/FF: -0.035744 ns, gram_data[31] to u_input_unit.u_gram_skid.port_data[31]; 908 of 42317 endpoints miss
+            fail hold/func/SS: -0.056384 ns, scan_in[11] to g_node[2].u_node.update_a[32]/SI; 383 of 42317 endpoints miss
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.1433 % (at most 3), 26.1 mV at (10.071, 2.43)
+            fail drop/VSS: 5.2978 % (at most 3), 33.4 mV at (10.044, 3.24)
+
+Antenna, placement, grid, macros, crossings, equiv, parasitics, corners, lvs, gatesim, power, drc,
+routing and rtl had no failing item; each was marked failed only because the pending list then still
+held a row for it, which has since been removed. The DRC deck found none of the router's 27,277 M6
+stack faults. Setup slack was met in every mode and corner, at worst +43.9 ps in ``func`` at SS.
+
+=====================  ==============  ==============  ==============
+mode and corner        SS              TT              FF
+=====================  ==============  ==============  ==============
+``func`` setup         +43.9 ps        +169.4 ps       +211.9 ps
+``func`` hold          -56.4 ps        -41.4 ps        -35.7 ps
+``shift`` setup        +348.0 ps       +408.0 ps       +443.8 ps
+``shift`` hold         -56.4 ps        -41.4 ps        -35.7 ps
+=====================  ==============  ==============  ==============
+
+The constant and unread ports are those the interface specification leaves unused, and they are now
+listed under ``[[allow]]`` with their reasons. The timing audit behind the clocks, sdc, constrained and
+exceptions checks was still running after 45 minutes on one thread a mode when this record was written,
+so those checks have no verdict from this run, and the record check has no recorded figures to compare.

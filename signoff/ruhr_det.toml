@@ -126,3 +126,18 @@ VSS = [
   ["M9", 157.36, 102.00], ["M9", 157.36, 106.00], ["M9", 157.36, 110.00], ["M9", 157.36, 114.00],
   ["M9", 243.76, 102.00], ["M9", 243.76, 106.00], ["M9", 243.76, 110.00], ["M9", 243.76, 114.00]
 ]
+
+# structure of the final netlist
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]",
+         "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "the upper half of the read data comes only from the ID register, whose zero bits are constants"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
+         "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+         "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+         "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]"]
+reason = "the interface specification ignores burst and protection information and the address above bit 11, and a transfer is active whenever htrans[1] is set, so htrans[0] is not read"

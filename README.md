@@ -17,15 +17,16 @@ columns at the node boundaries.
 
 ## Targets and results
 
-All figures come from commit `ff3223b` and the runs named in [runs/](runs/README.rst). Slack is at SS,
-0.63 V, 100 C with 5% OCV, ideal clocks, after detailed placement. No clock tree or routing has been run.
+Figures come from commit `1a38542` and the runs named in [runs/](runs/README.rst). P6 is the placement
+(SS, 0.63 V, 100 C, 5% OCV, ideal clocks); R1 is a first trial through the clock tree, routing and GDS
+from that placement, on which the whole sign-off run was started.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 1.0 GHz, 30 ps setup uncertainty | worst setup slack +29.5 ps, no negative slack | P6 |
+| core clock `clk` | 1.0 GHz, 30 ps setup uncertainty | setup +29.5 ps placed; +43.9 ps routed, extracted, every mode and corner met | P6; sign-off on R1 |
 | fabric clock `hclk` | 500 MHz, 60 ps setup uncertainty | minimum period 1,910 ps | P6 |
-| scan shift | 100 MHz | not timed yet (shift mode is timed by the whole sign-off run) | none |
-| hold | 8 ps uncertainty, SS and FF | -9.3 ps with ideal clocks, not repaired yet | P6 |
+| scan shift | 100 MHz | setup +348.0 ps at SS, hold as in `func` | sign-off on R1 |
+| hold | 8 ps uncertainty, SS and FF | -56.4 ps at SS, -35.7 ps at FF (input-port and scan-input paths) | sign-off on R1 |
 | block time (`bench_rb_cycles`) | at most 11,000 cycles at four nodes | 9,612 cycles | bench run workload |
 | pivot loop | r(j) in every node at most 12 cycles after the last accumulation | 11 cycles, asserted in every Cholesky | all bench runs |
 | accuracy | EVM at most -40 dB against double precision | -60.6 dB worst block, -60.7 dB overall | model self-check, case workload |
@@ -37,9 +38,10 @@ All figures come from commit `ff3223b` and the runs named in [runs/](runs/README
 | SLVT share | at most 28% of cells | 0% (LVT only) | S2 |
 | signal layers | M1 to M7, M8 and M9 for power | routing layers limited to M2 to M7, grid on M1, M2, M5, M7, M8, M9 | P6, floorplan check |
 | pass-through | exactly two cycles on the netlist | proved by trace and by equivalence | P6, pass-through proof |
-| static IR drop | at most 3% per rail | not measured (needs a routed layout) | none |
+| static IR drop | at most 3% per rail | 4.14% VDD, 5.30% VSS | sign-off on R1 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off coverage check |
-| sign-off | SIGNOFF PASS | not run whole; lock, design, bench, coverage, mutants, size and goals pass, early sign-off passes | CI |
+| DRC and LVS | no error beyond a stock block's | no DRC or LVS error | sign-off on R1 |
+| sign-off | SIGNOFF PASS | not signed off: hold, IR drop, port buffers and one slew fail on R1; clocks, sdc, constrained and exceptions gave no verdict | sign-off on R1, CI |
 
 ## Status
 
@@ -48,7 +50,9 @@ reference model and its test cases; the whole RTL at four nodes; the self-checki
 eleven runs, which all pass; the constraints for `func`, `shift` and the flow; synthesis with clock-gate
 inference; scan insertion with 32 chains; the floorplan, power grid and placement with the long-bus
 stations and layer plan; the floorplan check, the scan-shift simulation, the reset-X simulation and the
-pass-through proof; equivalence of the placed netlist with the RTL.
+pass-through proof; equivalence of the placed netlist with the RTL; a first trial through the clock
+tree, routing and GDS (R1), on which equivalence, RTL comparison, gate simulation, crossings, DRC, LVS,
+antenna and routing checks of the sign-off command had no failing item.
 
 Open, and listed in [signoff/pending](signoff/pending) with their figures:
 
@@ -59,9 +63,18 @@ Open, and listed in [signoff/pending](signoff/pending) with their figures:
   a path of the head's pivot broadcast that the fixed Cholesky schedule never takes, and three change
   only node 3's timing while results stay exact and the block time stays under 11,000 cycles. The
   design review (D6, D7) gives the reasons.
-- The clock tree, hold repair, routing, GDS, extraction and the whole sign-off run, and with them the IR
-  drop, the bus plan's routed lengths and segment slacks, and the hand-off views (GDS, LEF, Liberty,
-  netlist, SPEF, SDC). The design is not signed off.
+- Hold after the clock tree: 908 endpoints at FF and 383 at SS miss, on the input-port registers and
+  the scan inputs, where the repair inserted no hold cells (run R1).
+- Static IR drop of 4.14% on VDD and 5.30% on VSS against 3%, with the bump plan of the sign-off
+  configuration (run R1).
+- The flow keeps buffers off the ports, which the electrical check asks for (407 ports), and one net is
+  over its slew limit.
+- The M6 pads of the supply stacks break the router's minimum-area rule (27,277), although the DRC deck
+  finds nothing there.
+- The sign-off timing audit behind the clocks, sdc, constrained and exceptions checks did not finish in
+  the run on R1; the early sign-off passes sdc, constrained and exceptions on P6.
+- RTL freeze, `make signoff`, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the bus
+  plan's routed lengths and segment slacks. The design is not signed off.
 
 ## Building and testing
 
