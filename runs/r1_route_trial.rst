@@ -175,6 +175,12 @@ mode and corner        SS              TT              FF
 =====================  ==============  ==============  ==============
 
 The constant and unread ports are those the interface specification leaves unused, and they are now
-listed under ``[[allow]]`` with their reasons. The timing audit behind the clocks, sdc, constrained and
-exceptions checks was still running after 45 minutes on one thread a mode when this record was written,
-so those checks have no verdict from this run, and the record check has no recorded figures to compare.
+listed under ``[[allow]]`` with their reasons, after which a run of the structure check alone on R1
+passed. The timing audit took 72 minutes on one thread a mode, after
+which clocks, sdc, constrained, exceptions and goals had no failing item either. The run ended::
+
+    figures: bench_rb_cycles=9612 synth_cells=79937 die_area_um2=41990 core_area_um2=40050
+             cell_area_um2=14963 power_mw=113.39 setup_slack_ns=0.043893 hold_slack_ns=-0.056384
+    SIGNOFF FAIL ruhr_det (not signed off)
+
+The record check has no recorded figures to compare, because this trial was run without ``--record``.
