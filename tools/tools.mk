@@ -66,7 +66,11 @@ eqcheck: $$(PLACED_NETLIST) $(SYNTH_NETLIST)
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 SRAM_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeram7_128x64.sv rtl/models/fakeram7_256x32.sv
-SCAN_CHAIN_FILE ?= $(FLOW_RESULTS)/scan_chains.tsv
+# The netlist checks take the placed netlist unless CHECK_NETLIST names another,
+# such as the routed one. These names are kept apart from the layout's own
+# variables, which the layout stages read from the environment.
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_CHAINS ?= $(FLOW_RESULTS)/scan_chains.tsv
 SIM_NETLIST_OPTIONS := --timescale 1ns/1ps -nospecify --threads $(TOOL_THREADS)
 
 .PHONY: checks scan-shift reset-x reset-x-netlist pass-through-proof
@@ -78,10 +82,10 @@ $(CELL_MODELS): scripts/cell_models.tcl
 	tclsh scripts/cell_models.tcl $@
 
 # The simulator's exit code and the bench's own verdict line must both show a pass.
-scan-shift: $$(PLACED_NETLIST) $(CELL_MODELS)
+scan-shift: $$(CHECK_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_shift
-	tclsh scripts/scan_shift.tcl $(PLACED_NETLIST) $(SCAN_CHAIN_FILE) $(CHECKS_DIR)/scan_shift/chains.hex
-	$(SIM_EXE) sim $(SIM_NETLIST_OPTIONS) --top scan_shift_tb tb/checks/scan_shift_tb.sv $(PLACED_NETLIST) \
+	tclsh scripts/scan_shift.tcl $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_DIR)/scan_shift/chains.hex
+	$(SIM_EXE) sim $(SIM_NETLIST_OPTIONS) --top scan_shift_tb tb/checks/scan_shift_tb.sv $(CHECK_NETLIST) \
 		$(SRAM_MODELS) $(CELL_MODELS) +chains=$(CHECKS_DIR)/scan_shift/chains.hex \
 		> $(CHECKS_DIR)/scan_shift/sim.log 2>&1; status=$$?; \
 		grep -h 'scan shift: \(PASS\|FAIL\)' $(CHECKS_DIR)/scan_shift/sim.log || tail -n 20 $(CHECKS_DIR)/scan_shift/sim.log; \
@@ -94,18 +98,18 @@ reset-x:
 		grep -h 'reset x check: [^0-9]' $(CHECKS_DIR)/reset_x/rtl.log | tail -n 8; \
 		[ $$status -eq 0 ] && grep -q '^reset x check: PASS' $(CHECKS_DIR)/reset_x/rtl.log
 
-reset-x-netlist: $$(PLACED_NETLIST) $(CELL_MODELS)
+reset-x-netlist: $$(CHECK_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/reset_x
-	$(SIM_EXE) sim $(SIM_NETLIST_OPTIONS) --top reset_x_tb tb/checks/reset_x_tb.sv $(PLACED_NETLIST) \
+	$(SIM_EXE) sim $(SIM_NETLIST_OPTIONS) --top reset_x_tb tb/checks/reset_x_tb.sv $(CHECK_NETLIST) \
 		$(SRAM_MODELS) $(CELL_MODELS) > $(CHECKS_DIR)/reset_x/netlist.log 2>&1; status=$$?; \
 		grep -h 'reset x check: [^0-9]' $(CHECKS_DIR)/reset_x/netlist.log | tail -n 8; \
 		[ $$status -eq 0 ] && grep -q '^reset x check: PASS' $(CHECKS_DIR)/reset_x/netlist.log
 
 # two-cycle proof of the pass-through on the placed netlist, by trace and by sequential equivalence
 PASS_THROUGH_DIR := $(CHECKS_DIR)/pass_through
-pass-through-proof: $$(PLACED_NETLIST)
+pass-through-proof: $$(CHECK_NETLIST)
 	rm -rf $(PASS_THROUGH_DIR) && mkdir -p $(PASS_THROUGH_DIR)/in
-	tclsh scripts/pass_through_proof.tcl $(PLACED_NETLIST) $(PASS_THROUGH_DIR)/in/net.v
+	tclsh scripts/pass_through_proof.tcl $(CHECK_NETLIST) $(PASS_THROUGH_DIR)/in/net.v
 	$(SYNTH_EXE) ref --top pass_through_reference --findings $(PASS_THROUGH_DIR)/in/findings.txt \
 		-o $(PASS_THROUGH_DIR)/in/ref.v tb/checks/pass_through_reference.sv > $(PASS_THROUGH_DIR)/ref.log 2>&1 \
 		|| { tail -n 20 $(PASS_THROUGH_DIR)/ref.log; exit 1; }
