@@ -5,3 +5,15 @@ set_wire_rc -clock -layer M5
 # The SRAM clock pins stay on their bank gates. Each gate drives one SRAM and
 # is balanced as a sink of the register tree, so the macros get no tree of
 # their own.
+
+# The station fences have served placement. Repair cells join no fence, so
+# hold cells for the station registers could only stand outside the columns,
+# and the repair found no room for them. The fences go before the tree.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# The platform bars every cell of the xp67 size, which takes the hold delay
+# cells too. Hold repair needs them for the port and scan paths.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]

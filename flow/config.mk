@@ -44,10 +44,10 @@ export POST_PDN_TCL = $(DESIGN_DIR)/pdn_stacks.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/first_place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/bus_layers.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/port_buffers.tcl
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export DONT_BUFFER_PORTS = 1
 export LINK_SPAN = 40
 export TNS_END_PERCENT = 100
 
@@ -59,6 +59,9 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# repair aims under the slew limit, since routed nets come out slower than estimated
+export SLEW_MARGIN = 10
 
 # The stage scripts drop SDC_FILE before the clock tree, so the hooks that read
 # the constraints again after the tree take the path under this name.

@@ -86,8 +86,11 @@ utl::info FLW 916 [format "%d channels of %.2f um between the south macros." $ch
 
 # placement
 # Every origin is rounded up to the site grid, so abutting macros never
-# overlap. A factor bank stands above the Gram bank of its node, turned the
+# overlap. Where that leaves a gap narrower than the 72 nm that M4 asks
+# between wide shapes, such as two macros' obstructions, the origin moves on by
+# whole sites. A factor bank stands above the Gram bank of its node, turned the
 # same way, so both pin edges face one channel.
+set macro_gap 0.075
 set x [expr {$core_lx + $end_margin}]
 foreach item $south_row {
   if {$item eq "channel"} {
@@ -96,7 +99,11 @@ foreach item $south_row {
   }
   lassign $item node bank orientation
   set inst [$block findInst $bank_inst($node,$bank)]
-  set x [expr {$core_lx + ceil(($x - $core_lx) / $site_width - 1e-6) * $site_width}]
+  set snapped [expr {$core_lx + ceil(($x - $core_lx) / $site_width - 1e-6) * $site_width}]
+  while {$snapped - $x > 1e-6 && $snapped - $x < $macro_gap} {
+    set snapped [expr {$snapped + $site_width}]
+  }
+  set x $snapped
   place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation $orientation
   if {$bank eq "gram"} {
     set factor [$block findInst $bank_inst($node,factor)]

@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set lower_via [$tech findVia VIA56]
 set upper_via [$tech findVia VIA67]
+set m6 [$tech findLayer M6]
 
 # Stacks stand on every 16th M6 track, the same tracks under every strap, so
 # that the other tracks stay free along the whole block.
@@ -10,6 +11,12 @@ set stack_tracks {}
 for {set index 8} {$index < [llength $m6_tracks]} {incr index 16} {
   lappend stack_tracks [lindex $m6_tracks $index]
 }
+
+# The via pads alone are smaller than the M6 minimum area, so each stack gets
+# a short M6 bar along its own track.
+set dbu [$block getDbUnitsPerMicron]
+set pad_half_length [expr {round(0.04 * $dbu)}]
+set pad_half_width [expr {[$m6 getWidth] / 2}]
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -38,6 +45,8 @@ foreach net_name {VDD VSS} {
         if {$y >= $bottom && $y <= $top} {
           odb::dbSBox_create $stack_wire $lower_via $x $y STRIPE
           odb::dbSBox_create $stack_wire $upper_via $x $y STRIPE
+          odb::dbSBox_create $stack_wire $m6 [expr {$x - $pad_half_length}] [expr {$y - $pad_half_width}] \
+            [expr {$x + $pad_half_length}] [expr {$y + $pad_half_width}] STRIPE
           incr stacks
         }
       }

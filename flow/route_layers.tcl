@@ -9,3 +9,6 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
+
+# hold delay cells for the repair after global routing, as before the tree
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]

@@ -97,34 +97,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis"
 
-# Supply bumps stand on a 43.2 um checkerboard, twice the M9 strap pitch, each over a strap of its own rail. A bump's
-# 16 um pad is fed at four points along that strap. The points are written by scripts/bump_sites.py from the
-# placed DEF and must be written again when the outline or the M9 straps move.
+# Supply bumps stand on a 43.2 um checkerboard centred on the die, eight columns by three rows, each over an M9
+# strap of its own rail. A bump's 16 um pad feeds that strap at four points along it. The points are written by
+# scripts/bump_sites.py from the placed DEF and must be written again when the outline or the M9 straps move.
 [power.sources]
 VDD = [
-  ["M9", 30.96, 15.60], ["M9", 30.96, 19.60], ["M9", 30.96, 23.60], ["M9", 30.96, 27.60],
-  ["M9", 117.36, 15.60], ["M9", 117.36, 19.60], ["M9", 117.36, 23.60], ["M9", 117.36, 27.60],
-  ["M9", 203.76, 15.60], ["M9", 203.76, 19.60], ["M9", 203.76, 23.60], ["M9", 203.76, 27.60],
-  ["M9", 290.16, 15.60], ["M9", 290.16, 19.60], ["M9", 290.16, 23.60], ["M9", 290.16, 27.60],
-  ["M9", 74.16, 58.80], ["M9", 74.16, 62.80], ["M9", 74.16, 66.80], ["M9", 74.16, 70.80],
-  ["M9", 160.56, 58.80], ["M9", 160.56, 62.80], ["M9", 160.56, 66.80], ["M9", 160.56, 70.80],
-  ["M9", 246.96, 58.80], ["M9", 246.96, 62.80], ["M9", 246.96, 66.80], ["M9", 246.96, 70.80],
-  ["M9", 30.96, 102.00], ["M9", 30.96, 106.00], ["M9", 30.96, 110.00], ["M9", 30.96, 114.00],
-  ["M9", 117.36, 102.00], ["M9", 117.36, 106.00], ["M9", 117.36, 110.00], ["M9", 117.36, 114.00],
-  ["M9", 203.76, 102.00], ["M9", 203.76, 106.00], ["M9", 203.76, 110.00], ["M9", 203.76, 114.00],
-  ["M9", 290.16, 102.00], ["M9", 290.16, 106.00], ["M9", 290.16, 110.00], ["M9", 290.16, 114.00]
+  ["M9", 8.46, 15.60], ["M9", 8.46, 19.60], ["M9", 8.46, 23.60], ["M9", 8.46, 27.60],
+  ["M9", 94.86, 15.60], ["M9", 94.86, 19.60], ["M9", 94.86, 23.60], ["M9", 94.86, 27.60],
+  ["M9", 181.26, 15.60], ["M9", 181.26, 19.60], ["M9", 181.26, 23.60], ["M9", 181.26, 27.60],
+  ["M9", 267.66, 15.60], ["M9", 267.66, 19.60], ["M9", 267.66, 23.60], ["M9", 267.66, 27.60],
+  ["M9", 51.66, 58.80], ["M9", 51.66, 62.80], ["M9", 51.66, 66.80], ["M9", 51.66, 70.80],
+  ["M9", 138.06, 58.80], ["M9", 138.06, 62.80], ["M9", 138.06, 66.80], ["M9", 138.06, 70.80],
+  ["M9", 224.46, 58.80], ["M9", 224.46, 62.80], ["M9", 224.46, 66.80], ["M9", 224.46, 70.80],
+  ["M9", 310.86, 58.80], ["M9", 310.86, 62.80], ["M9", 310.86, 66.80], ["M9", 310.86, 70.80],
+  ["M9", 8.46, 102.00], ["M9", 8.46, 106.00], ["M9", 8.46, 110.00], ["M9", 8.46, 114.00],
+  ["M9", 94.86, 102.00], ["M9", 94.86, 106.00], ["M9", 94.86, 110.00], ["M9", 94.86, 114.00],
+  ["M9", 181.26, 102.00], ["M9", 181.26, 106.00], ["M9", 181.26, 110.00], ["M9", 181.26, 114.00],
+  ["M9", 267.66, 102.00], ["M9", 267.66, 106.00], ["M9", 267.66, 110.00], ["M9", 267.66, 114.00]
 ]
 VSS = [
-  ["M9", 70.96, 15.60], ["M9", 70.96, 19.60], ["M9", 70.96, 23.60], ["M9", 70.96, 27.60],
-  ["M9", 157.36, 15.60], ["M9", 157.36, 19.60], ["M9", 157.36, 23.60], ["M9", 157.36, 27.60],
-  ["M9", 243.76, 15.60], ["M9", 243.76, 19.60], ["M9", 243.76, 23.60], ["M9", 243.76, 27.60],
-  ["M9", 27.76, 58.80], ["M9", 27.76, 62.80], ["M9", 27.76, 66.80], ["M9", 27.76, 70.80],
-  ["M9", 114.16, 58.80], ["M9", 114.16, 62.80], ["M9", 114.16, 66.80], ["M9", 114.16, 70.80],
-  ["M9", 200.56, 58.80], ["M9", 200.56, 62.80], ["M9", 200.56, 66.80], ["M9", 200.56, 70.80],
-  ["M9", 286.96, 58.80], ["M9", 286.96, 62.80], ["M9", 286.96, 66.80], ["M9", 286.96, 70.80],
-  ["M9", 70.96, 102.00], ["M9", 70.96, 106.00], ["M9", 70.96, 110.00], ["M9", 70.96, 114.00],
-  ["M9", 157.36, 102.00], ["M9", 157.36, 106.00], ["M9", 157.36, 110.00], ["M9", 157.36, 114.00],
-  ["M9", 243.76, 102.00], ["M9", 243.76, 106.00], ["M9", 243.76, 110.00], ["M9", 243.76, 114.00]
+  ["M9", 57.06, 15.60], ["M9", 57.06, 19.60], ["M9", 57.06, 23.60], ["M9", 57.06, 27.60],
+  ["M9", 143.46, 15.60], ["M9", 143.46, 19.60], ["M9", 143.46, 23.60], ["M9", 143.46, 27.60],
+  ["M9", 229.86, 15.60], ["M9", 229.86, 19.60], ["M9", 229.86, 23.60], ["M9", 229.86, 27.60],
+  ["M9", 316.26, 15.60], ["M9", 316.26, 19.60], ["M9", 316.26, 23.60], ["M9", 316.26, 27.60],
+  ["M9", 13.86, 58.80], ["M9", 13.86, 62.80], ["M9", 13.86, 66.80], ["M9", 13.86, 70.80],
+  ["M9", 100.26, 58.80], ["M9", 100.26, 62.80], ["M9", 100.26, 66.80], ["M9", 100.26, 70.80],
+  ["M9", 186.66, 58.80], ["M9", 186.66, 62.80], ["M9", 186.66, 66.80], ["M9", 186.66, 70.80],
+  ["M9", 273.06, 58.80], ["M9", 273.06, 62.80], ["M9", 273.06, 66.80], ["M9", 273.06, 70.80],
+  ["M9", 57.06, 102.00], ["M9", 57.06, 106.00], ["M9", 57.06, 110.00], ["M9", 57.06, 114.00],
+  ["M9", 143.46, 102.00], ["M9", 143.46, 106.00], ["M9", 143.46, 110.00], ["M9", 143.46, 114.00],
+  ["M9", 229.86, 102.00], ["M9", 229.86, 106.00], ["M9", 229.86, 110.00], ["M9", 229.86, 114.00],
+  ["M9", 316.26, 102.00], ["M9", 316.26, 106.00], ["M9", 316.26, 110.00], ["M9", 316.26, 114.00]
 ]
 
 # structure of the final netlist
