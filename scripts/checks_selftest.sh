@@ -85,9 +85,9 @@ run_check clock_report_no_spef clock-report CHECKS_DIR="$dir/clock_report_no_spe
 expect_failure "clock report: FAIL (missing input: CLOCK_SPEF_SLOW"
 
 # scan shift
-# One flip-flop is dropped from chain 3, and the last flip-flop of chain 1 is
-# moved to the end of chain 2. Positions are numbered again, so that both
-# files are well formed.
+# One flip-flop is dropped from chain 3, the last flip-flop of chain 1 is
+# moved to the end of chain 2, and two neighbours in chain 5 change places.
+# Positions are numbered again, so that the files are well formed.
 mkdir -p "$dir/scan"
 renumber='
     $1 == "chain" { print; next }
@@ -117,7 +117,15 @@ else
     expect_failure "scan flip-flops are on no chain"
     run_check scan_shift_moved scan-shift CHECK_NETLIST="$SELFTEST_NETLIST" CHECK_CHAINS="$dir/scan/moved.tsv" \
         CHECKS_DIR="$dir/scan_shift_moved" CELL_MODELS="$CELL_MODELS"
-    expect_failure "scan shift: FAIL"
+    expect_failure "is driven from"
+
+    awk -F'\t' -v OFS='\t' '
+        $1 == 5 && $3 == 10 { held = $4; next_row = 1; first = $0; next }
+        $1 == 5 && $3 == 11 && next_row { split(first, field, "\t"); print $1, $2, 10, $4, field[5]; print field[1], field[2], 11, held, $5; next_row = 0; next }
+        { print }' "$SELFTEST_CHAINS" > "$dir/scan/swapped.tsv"
+    run_check scan_shift_swapped scan-shift CHECK_NETLIST="$SELFTEST_NETLIST" CHECK_CHAINS="$dir/scan/swapped.tsv" \
+        CHECKS_DIR="$dir/scan_shift_swapped" CELL_MODELS="$CELL_MODELS"
+    expect_failure "chain 5 position 10" "shifts from"
 fi
 
 # floorplan

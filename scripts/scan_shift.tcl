@@ -13,8 +13,21 @@ if {![regexp {input\s+\[(\d+):0\]\s+scan_in\s*;} $text -> msb]} {
 }
 set chain_count [expr {$msb + 1}]
 set scan_flops {}
-foreach {match name} [regexp -all -inline -line {^\s*SDFH\w*\s+(\S+)\s*\(} $text] {
-    dict set scan_flops [string map {\\ {}} $name] 0
+set scan_input {}
+set drivers {}
+foreach {match master name body} [regexp -all -inline {\n\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);} $text] {
+    set name [string map {\\ {}} $name]
+    set pins {}
+    foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+        dict set pins $pin [string trim [string map {\\ {}} $net]]
+    }
+    if {[string match SDFH* $master]} {
+        dict set scan_flops $name 0
+        dict set scan_input $name [dict get $pins SI]
+        dict set drivers [dict get $pins QN] [list flop $name]
+    } elseif {[regexp {^(BUF|HB|INV)} $master] && [dict exists $pins A] && [dict exists $pins Y]} {
+        dict set drivers [dict get $pins Y] [list buffer [dict get $pins A]]
+    }
 }
 unset text
 if {[dict size $scan_flops] == 0} {
@@ -39,6 +52,19 @@ foreach line [lrange $lines 1 end] {
         error "scan shift: $chain_file line $line_number cannot be read: $line"
     }
     dict lappend chains $chain [list $position $clock $instance $inverted]
+}
+
+# The scan input of each flip-flop is traced back through buffers and
+# inverters to the flip-flop or port before it.
+proc scan_source {net} {
+    while {[dict exists $::drivers $net]} {
+        lassign [dict get $::drivers $net] kind name
+        if {$kind eq "flop"} {
+            return $name
+        }
+        set net $name
+    }
+    return $net
 }
 
 # one chain for each scan port, each ending on its own port
@@ -68,12 +94,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 error "scan shift: $instance stands on two chains"
             }
             dict set scan_flops $instance 1
+            set source [scan_source [dict get $scan_input $instance]]
+            set expected [expr {$position == 0 ? "scan_in\[$chain\]" : $previous}]
+            if {$source ne $expected} {
+                error "scan shift: chain $chain position $position: $instance shifts from $source, not from $expected"
+            }
+            set previous $instance
         }
         incr position
     }
     lassign [lindex $rows end] length clock port inverted
     if {$port ne "scan_out\[$chain\]"} {
         error "scan shift: chain $chain ends on $port, not on scan_out\[$chain\]"
+    }
+    set source [scan_source $port]
+    if {$source ne $previous} {
+        error "scan shift: chain $chain: $port is driven from $source, not from $previous"
     }
     if {$length < 1 || $length > $max_length} {
         error "scan shift: chain $chain holds $length flip-flops, outside 1 to $max_length"
