@@ -2,12 +2,15 @@ export PROJECT_ROOT := $(CURDIR)
 BUILD := build
 SIGNOFF_CONFIG := signoff/ruhr_det.toml
 
-.PHONY: all cases model-test bench ci signoff-ci early check-floorplan clean
+.PHONY: all cases model-test bench ci signoff-ci signoff signoff-run early check-floorplan clean
 
 all: place
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/checks.mk
+-include flow/bus_plan.mk
+-include flow/views.mk
 
 # reference model and its test inputs
 cases:
@@ -26,6 +29,15 @@ early: $(PLACED_DEF)
 
 ci:
 	bash scripts/ci.sh
+
+# every check of the sign-off command on the finished layout
+SIGNOFF_ARGS ?=
+signoff-run: $(FLOW_OUTPUT)/final.def $(FLOW_OUTPUT)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS)
+
+# the whole rebuild from the sources, the sign-off command and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*
