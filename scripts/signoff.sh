@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # rebuilds the block from its sources to GDS and runs the sign-off command and the project's own checks
-# SIGNOFF_ARGS adds options to the sign-off run, such as --record.
+# SIGNOFF_ARGS adds options to the sign-off run, such as --record, and RUN_NAME names the run in the bus plan.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
@@ -45,8 +45,9 @@ step scan-shift make scan-shift CHECK_NETLIST=$final_netlist
 step pass-through-proof make pass-through-proof CHECK_NETLIST=$final_netlist
 step vt-share make vt-share
 step clock-report make clock-report
-step bus-plan make bus-plan
+step bus-plan make bus-plan BUS_PLAN_RUN="${RUN_NAME:-signoff}"
 step views make views
+step checks-selftest make checks-selftest
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
