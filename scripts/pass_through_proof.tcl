@@ -6,6 +6,7 @@ if {$netlist eq ""} {
 set channel [open $netlist]
 set text [read $channel]
 close $channel
+regsub -all -line {//.*$} $text {} text
 
 proc plain_name {name} {
     string trim [string map {\\ {}} $name]
