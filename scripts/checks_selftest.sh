@@ -75,13 +75,13 @@ run_check vt_share_slvt vt-share VT_DEF=tests/cases/checks/vt_share_slvt.def CHE
 expect_failure "vt share: FAIL, SLVT is 30.00% of 10 standard logic cells, above the limit of 28%"
 
 # clock report
-run_check clock_report_loose clock-report CHECKS_DIR="$dir/clock_report_loose" \
+run_check clock_report_loose clock-report CHECKS_DIR="$dir/clock_report_loose" CLOCK_ODB="$SELFTEST_ODB" CLOCK_SPEF="$SELFTEST_SPEF" \
     CLOCK_INSERTION_LIMIT_PS=10000 CLOCK_SKEW_LIMIT_PS=10000 CLOCK_EDGE_OFFSET_LIMIT_PS=10000 HCLK_SKEW_LIMIT_PS=10000
 expect_pass "clock report: PASS"
-run_check clock_report_tight clock-report CHECKS_DIR="$dir/clock_report_tight" \
+run_check clock_report_tight clock-report CHECKS_DIR="$dir/clock_report_tight" CLOCK_ODB="$SELFTEST_ODB" CLOCK_SPEF="$SELFTEST_SPEF" \
     CLOCK_INSERTION_LIMIT_PS=0 CLOCK_SKEW_LIMIT_PS=0 CLOCK_EDGE_OFFSET_LIMIT_PS=0 HCLK_SKEW_LIMIT_PS=0
 expect_failure "clock report: FAIL (" "clk insertion delay" "clk skew" "west and east port registers" "hclk skew"
-run_check clock_report_no_spef clock-report CHECKS_DIR="$dir/clock_report_no_spef" CLOCK_SPEF="$dir/missing.spef"
+run_check clock_report_no_spef clock-report CHECKS_DIR="$dir/clock_report_no_spef" CLOCK_ODB="$SELFTEST_ODB" CLOCK_SPEF="$dir/missing.spef"
 expect_failure "clock report: FAIL (missing input: CLOCK_SPEF_SLOW"
 
 # scan shift
@@ -114,7 +114,7 @@ else
 
     run_check scan_shift_removed scan-shift CHECK_NETLIST="$SELFTEST_NETLIST" CHECK_CHAINS="$dir/scan/removed.tsv" \
         CHECKS_DIR="$dir/scan_shift_removed" CELL_MODELS="$CELL_MODELS"
-    expect_failure "scan flip-flops are on no chain"
+    expect_failure "chain 3 position 100" "shifts from"
     run_check scan_shift_moved scan-shift CHECK_NETLIST="$SELFTEST_NETLIST" CHECK_CHAINS="$dir/scan/moved.tsv" \
         CHECKS_DIR="$dir/scan_shift_moved" CELL_MODELS="$CELL_MODELS"
     expect_failure "is driven from"
@@ -126,6 +126,13 @@ else
     run_check scan_shift_swapped scan-shift CHECK_NETLIST="$SELFTEST_NETLIST" CHECK_CHAINS="$dir/scan/swapped.tsv" \
         CHECKS_DIR="$dir/scan_shift_swapped" CELL_MODELS="$CELL_MODELS"
     expect_failure "chain 5 position 10" "shifts from"
+
+    # The links are all in place but chain 7 is recorded with the wrong
+    # polarity, so only the simulation can tell.
+    awk -F'\t' -v OFS='\t' '$1 == 7 && $4 ~ /^scan_out/ { $5 = 1 - $5 } { print }' "$SELFTEST_CHAINS" > "$dir/scan/polarity.tsv"
+    run_check scan_shift_polarity scan-shift CHECK_NETLIST="$SELFTEST_NETLIST" CHECK_CHAINS="$dir/scan/polarity.tsv" \
+        CHECKS_DIR="$dir/scan_shift_polarity" CELL_MODELS="$CELL_MODELS"
+    expect_failure "scan shift: FAIL" "mismatches"
 fi
 
 # floorplan
