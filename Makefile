@@ -42,6 +42,7 @@ signoff:
 clean:
 	rm -rf $(BUILD)/*
 
-# the README's picture, from the placed design
-doc/images/placed.png: layout-picture scripts/shrink_png.py
-	python3 scripts/shrink_png.py $(BUILD)/flow/ruhr_det/placed.png $@ 600
+# the README's picture, from the finished layout
+doc/images/routed.png: scripts/shrink_png.py
+	$(MAKE) layout-picture LAYOUT_DEF=$(FLOW_OUTPUT)/final.def LAYOUT_PNG=$(FLOW_OUTPUT)/routed.png
+	python3 scripts/shrink_png.py $(FLOW_OUTPUT)/routed.png $@ 600

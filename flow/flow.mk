@@ -91,7 +91,10 @@ check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(abspath $(CHECK_DEF)) \
 	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-layout-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(PLACED_DEF)) LAYOUT_PNG=$(abspath $(FLOW_OUTPUT)/placed.png) \
+# the picture of the placed design, or of LAYOUT_DEF
+LAYOUT_DEF ?= $(PLACED_DEF)
+LAYOUT_PNG ?= $(FLOW_OUTPUT)/placed.png
+layout-picture: $(LAYOUT_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(LAYOUT_DEF)) LAYOUT_PNG=$(abspath $(LAYOUT_PNG)) \
 	$(FLOW_MAKE) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/layout_picture.tcl \
 		RUN_LOG_NAME_STEM=layout_picture
