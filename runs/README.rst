@@ -6,19 +6,22 @@ Slack is at the slow corner (SS, 0.63 V, 100 C) in ``func`` with the flow's cons
 ideal clocks before the clock tree. Area is the standard-cell and macro area that the flow reports.
 A dash means that the stage was not reached.
 
-====  ===================  ======================  ========  ========  ==========  ========  ======  ===================  ===================
-run   RTL                  stage reached           WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC     area                 record
-====  ===================  ======================  ========  ========  ==========  ========  ======  ===================  ===================
-S1    core of 15:20        synthesis               -10 [1]_  -         -           -         -       21,099 um2 [2]_      `S1 <s1_first_synthesis.rst>`_
-P1    core of 15:40        detailed placement      +12.9     0         -           -         -       53% of the core      `P1 <p1_first_placement.rst>`_
-P2    core of 16:05        floorplan, stopped      -         -         -           -         -       -                    `P2 <p2_outline.rst>`_
-P3    core of 16:05        detailed placement      +37.2     0         -           -         -       54.5% of the core    `P2 <p2_outline.rst>`_
-P4    0b13c9e              detailed placement      +42.0     0         -9.3 [3]_   -         -       23,430 um2, 55%      `P2 <p2_outline.rst>`_
-S2    0b13c9e              synthesis with gates    +5 [1]_   -         -           -         -       19,260 um2 [2]_      `S2 <s2_clock_gates.rst>`_
-P5    0b13c9e              detailed placement      +36.6     0         -           -         -       21,636 um2, 51%      `S2 <s2_clock_gates.rst>`_
-P6    ff3223b              detailed placement      +29.5     0         -9.3 [3]_   -         -       21,613 um2, 54%      `S2 <s2_clock_gates.rst>`_
-R1    ff3223b              detailed route, GDS     +33.9     0         -34.9 [4]_  0 [5]_    27,291  22,198 um2            `R1 <r1_route_trial.rst>`_
-====  ===================  ======================  ========  ========  ==========  ========  ======  ===================  ===================
+===  =============  ====================  ==========  ========  ==========  ========  ======  =================  =====================================
+run  RTL            stage reached         WNS (ps)    TNS (ps)  hold (ps)   overflow  DRC     area               record
+===  =============  ====================  ==========  ========  ==========  ========  ======  =================  =====================================
+S1   core of 15:20  synthesis             -10 [1]_    -         -           -         -       21,099 um2 [2]_    `S1 <s1_first_synthesis.rst>`_
+P1   core of 15:40  detailed placement    +12.9       0         -           -         -       53% of the core    `P1 <p1_first_placement.rst>`_
+P2   core of 16:05  floorplan, stopped    -           -         -           -         -       -                  `P2 <p2_outline.rst>`_
+P3   core of 16:05  detailed placement    +37.2       0         -           -         -       54.5% of the core  `P2 <p2_outline.rst>`_
+P4   0b13c9e        detailed placement    +42.0       0         -9.3 [3]_   -         -       23,430 um2, 55%    `P2 <p2_outline.rst>`_
+S2   0b13c9e        synthesis with gates  +5 [1]_     -         -           -         -       19,260 um2 [2]_    `S2 <s2_clock_gates.rst>`_
+P5   0b13c9e        detailed placement    +36.6       0         -           -         -       21,636 um2, 51%    `S2 <s2_clock_gates.rst>`_
+P6   ff3223b        detailed placement    +29.5       0         -9.3 [3]_   -         -       21,613 um2, 54%    `S2 <s2_clock_gates.rst>`_
+R1   ff3223b        detailed route, GDS   +33.9       0         -34.9 [4]_  0 [5]_    27,291  22,198 um2         `R1 <r1_route_trial.rst>`_
+T1   ff3223b        clock tree (trial)    +32.9       0         +10.0 [6]_  -         -       -                  `R2, R3 <r2_r3_hold_ports_grid.rst>`_
+R2   8c096eb [7]_   detailed route, GDS   +39.2 [8]_  0         +10.0 [8]_  62 [5]_   3       22,981 um2         `R2, R3 <r2_r3_hold_ports_grid.rst>`_
+R3   8c096eb        sign-off, GDS         +47.3 [9]_  0         +2.1 [9]_   3 [5]_    0       22,876 um2         `R2, R3 <r2_r3_hold_ports_grid.rst>`_
+===  =============  ====================  ==========  ========  ==========  ========  ======  =================  =====================================
 
 .. [1] The synthesis tool's own estimate of the layout (wires, clock tree, port buffers). With ideal
    clocks and no wires its path report gave -183 ps.
@@ -29,3 +32,10 @@ R1    ff3223b              detailed route, GDS     +33.9     0         -34.9 [4]
 .. [5] At global route, with the layer reserves of ``flow/route_layers.tcl``. None of the DRC
    violations is on a signal net: 27,277 are M6 pads of the supply stacks and 14 lie between abutting
    SRAMs.
+.. [6] The placement of R1 with the station fences taken off before the tree and the hold delay cells
+   freed, as repaired at the tree with estimated wires.
+.. [7] The flow of that commit without the last change to ``flow/macros.tcl``, which R3 added.
+.. [8] After the repair at global route, with estimated wires. The sign-off run on R2 was limited to
+   slack, electrical and ir, all of which passed.
+.. [9] From the whole sign-off run, extracted, in every mode: setup at SS, hold at FF (+5.8 ps at SS).
+   The run gave SIGNOFF PASS, and its main figures are in ``signoff.csv``.
