@@ -5,17 +5,16 @@ Ruhr-DET Design Review
 Findings R1 to R17 come from the review of the plan, which was made from the requirements
 and the plan alone by working concrete cases through it. Cases S1 to S5 come from a second
 review of the plan, on block descriptors, framing and the configuration crossing. Findings
-D1 to D7 were made during the design, by its runs and checks. Each fix is part of the
+D1 to D11 were made during the design, by its runs and checks. Each fix is part of the
 Ruhr-DET Specification, the Ruhr-DET Interface Specification, the RTL, the testbench or the
 layout flow.
 
 The last column names the test or run that covers each finding and its result. The
 bench has eleven runs, all of which pass in both simulators, and the pivot-loop assertion
 is checked in every Cholesky of every run. The strength of the bench is measured by the
-sign-off mutant check, which passes with 28 of 30 mutants caught over all modules and 18
-of 20 in control logic. Its four survivors are D6 and D7. An entry marked "planned" names a run that has not been
-made. The whole sign-off run was started on the routed trial R1, and its timing audit did
-not finish.
+sign-off mutant check, which passes with 28 of 30 mutants caught over all modules and 19
+of 20 in control logic in the sign-off run on R3. Its three survivors are D6 and D7. The
+whole sign-off run on the routed layout R3 gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -60,9 +59,12 @@ not finish.
        north edge leave a free band, 61.7 um at the present outline. Chain links and
        both pivot paths are in the bus table, and input and gather lanes end at their
        node.
-     - Floorplan check on P6 passed (banks flush with the south and north core
-       edges). Global route of R1 ended with no overflow (M4 33% and M6 42% used).
-       Planned: the track demand at each node boundary for the bus plan.
+     - Floorplan check on R3 passed (banks flush with the south and north core
+       edges). The global route of R3 ended 3 tracks over the layer reserves on 3 edges
+       at the mouth of the middle channel, none over capacity (M4 34% and M6 43% used),
+       and detailed routing closed with no violation. The Routed Bus Plan of R3 records
+       the wires that cross each node boundary on M2, M4 and M6 (675 bus wires besides
+       the pass-through at the cut between nodes 1 and 2).
    * - R5
      - At N = 4 and K = 10 with dense packing, entry 0 of vector 1 is stream entry 10
        and lands on node 2, which does not own it. At N = 3 two lanes of a beat reach
@@ -85,9 +87,9 @@ not finish.
        The node sees no clock edge during reset and keeps random write enables and tags.
      - high
      - The clock-gate wrapper ORs the enable with its domain's reset.
-     - Bench run idle_reset and the reset-X simulation of the RTL and of the P6
-       netlist passed. The sign-off gate simulation from random starts had no failing
-       item on the synthesized and the routed netlist of R1.
+     - Bench run idle_reset and the reset-X simulation of the RTL and of the routed
+       R3 netlist passed. The sign-off gate simulation from random starts passed on the
+       synthesized and the routed netlist of R3 (22 of 22 items).
    * - R8
      - ``hresetn`` rises before ``hclk`` edge E1, and a two-stage synchronizer holds the
        slave in reset through E2. A write in the first cycle is dropped with an OKAY
@@ -117,8 +119,11 @@ not finish.
      - medium
      - The stations are scan flip-flops without reset or enable, and the two-cycle
        proof is made with ``scan_en`` = 0.
-     - Scan-shift simulation and pass-through proof (trace and equivalence) on the P6
-       netlist passed. The floorplan check on P6 found all 20,392 scan flip-flops in chains.
+     - Scan-shift check on the routed R3 netlist passed: every link of the 32 chains
+       traced in the netlist, the pass-through stations among them, and 1,600 shift
+       cycles through every chain. The pass-through proof (trace and equivalence) on
+       the same netlist passed, and the floorplan check found all 20,392 scan
+       flip-flops in chains.
    * - R12
      - K = 17 at N = 4 needs 85 factor words and overwrites the factor in use. K = 0 or
        B = 0 gives a block without a last beat.
@@ -132,22 +137,23 @@ not finish.
      - medium
      - The flow's constraints leave ``scan_en`` free, and the sign-off modes fix it by
        case analysis.
-     - Timed in ``shift`` at every corner in the sign-off run on R1, where hold is not
-       met yet (-35.7 ps at FF, input-port and scan-input paths), listed as open.
+     - Timed in ``shift`` at SS, TT and FF in the sign-off run on R3, and met: hold
+       +2.1 ps at FF and +5.8 ps at SS, on a scan input. In R1 it missed by 35.7 ps at
+       FF, and the repair after the tree mended it (runs R2 and R3).
    * - R14
      - Each fakeram has its pins on one vertical M4 edge. Unrotated, the pins face rows
        4 to 13 um wide, which get no taps and have no room for hold buffers.
      - medium
      - Macros in R0 or MY, with pin edges facing channels of at least 14 um.
-     - Floorplan check on P6 passed, channels of 27.93 um. The early sign-off on P6
-       passed its tap check.
+     - Floorplan check on R3 passed, channels of 27.93 um. Hold into the SRAMs is met
+       in the sign-off run on R3, and its placement check passed.
    * - R15
      - About 5,000 flip-flops take 1,823 um² as scan flip-flops, and the cells come to
        5,870 to 6,770 um². A core of 241 × 96 um would start at 56 to 60% utilization.
      - medium
      - The outline is derived from the synthesized netlist at 52% (see D1).
-     - Runs S2 and P6 give 52.4% at the floorplan. Floorplan check on P6 passed, 53.5%
-       against 52 ± 5%.
+     - Runs S2 and P6 give 52.4% at the floorplan. Floorplan check on R3 passed, 53.7%
+       after placement against 52 ± 5%, with the port buffers.
    * - R16
      - Read as latency from the first Gram beat, a block takes about 34,800 cycles and
        the limit of 11,000 fails.
@@ -219,7 +225,7 @@ not finish.
        low, which the reset-X simulation reported at the port.
      - medium
      - ``estimate_last`` is reset (commit 0b13c9e).
-     - Reset-X simulation of the RTL and of the P6 netlist passed.
+     - Reset-X simulation of the RTL and of the routed R3 netlist passed.
    * - D4
      - The bench first counted the block time of the first block from the reset,
        although that block has no predecessor. The figure was then a latency and did not
@@ -233,7 +239,7 @@ not finish.
        shifting.
      - high
      - The scan swap connects the test enable of every inferred gate to ``scan_en``.
-     - Scan-shift simulation on the P6 netlist passed, 32 chains, 1,600 cycles at
+     - Scan-shift check on the routed R3 netlist passed, 32 chains, 1,600 cycles at
        10 ns.
    * - D6
      - The held-entry path of the head's pivot broadcast (``pivot_unit``) is taken only
@@ -253,4 +259,37 @@ not finish.
      - low
      - None. The specification leaves latency open, and the block-time limit still
        holds under both.
-     - Mutant check: survivors 33/96 and 112, measured in simulation.
+     - Mutant check: in the sign-off run on R3 survivors 33 and 97, the same change
+       to the column window drawn in both sets. The CMAC mutant survived as 112 in an
+       earlier draw. Block times measured in simulation.
+   * - D8
+     - After the clock tree of R1, hold repair stopped at -59.7 ps with no room for
+       more hold cells. The pass-through registers stand in exclusive fences, which
+       repair cells cannot join, and the platform bars the ``HB`` delay cells.
+     - high
+     - The fences are removed before the tree, once placement has used them, and
+       the delay cells are freed for repair.
+     - Sign-off run on R3: hold met at SS, TT and FF in both modes.
+   * - D9
+     - With the grid and bumps of R1 the static drop was 4.14% on VDD and 5.30% on
+       VSS, because the sign-off analysis gives M8 and M9 the sheet resistance of M7 and
+       the corners lay beyond the outer bumps.
+     - high
+     - Wider and denser M8 and M9 straps, and bumps in eight columns centred on the
+       die (Ruhr-DET Specification, section "Power grid and IR drop").
+     - Sign-off run on R3: 1.87% on VDD and 2.75% on VSS.
+   * - D10
+     - Buffering every port put the pass-through's port buffers outside the station
+       columns, and the global route of R2 ended 2,900 tracks over the reserves at
+       both edges.
+     - medium
+     - The pass-through's port buffers join their station fences.
+     - Runs R2 and R3: 62 and 3 tracks over the reserves, none over capacity. The
+       electrical check of the sign-off run on R3 found a buffer at every port.
+   * - D11
+     - The scan-shift check compared only each chain's length and polarity, so a chain
+       order file with two neighbours swapped passed.
+     - medium
+     - Every scan link is traced in the netlist before the shift simulation.
+     - ``make checks-selftest``: the swapped, moved and removed chain files fail at
+       the trace, and a wrong polarity fails in the simulation.

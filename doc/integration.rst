@@ -23,12 +23,14 @@ north       ``clk``, ``hclk``, ``rst_n``, scan
 ==========  =========================================  ==========  =====================
 
 The pins on the west and east edges are on M4, and those on the north edge on M5. No
-pins are placed on the south edge. The positions are those of run P6.
+pins are placed on the south edge. The positions are fixed by the RTL freeze (Ruhr-DET
+Specification, section "RTL freeze"). Every switching port has a buffer next to its pin.
 
 Budgets count from the mean clock arrival at the block's registers. The chip's clock
 tree must therefore deliver ``clk`` and ``hclk`` to the block's pins earlier by the
-block's insertion delay, about 300 ps for ``clk`` and 70 ps for ``hclk`` in the trial
-route R1, to be fixed by the final layout.
+block's insertion delay. In run R3 the mean arrival at the registers is 283.6 ps for
+``clk`` and 68.6 ps for ``hclk`` at the slow corner, and 165.9 ps and 39.4 ps at the fast
+corner (``make clock-report``).
 
 ``ahb_hwdata`` and ``hresetn`` reach ``ahb_hreadyout`` and ``ahb_hresp`` in the same
 cycle through about 240 ps of logic, so the fabric must keep to the AHB-Lite budgets of
@@ -113,60 +115,80 @@ in functional mode. In shift it also opens every clock gate of the block.
 State of the block
 ==================
 
-The block is placed but not routed. The figures below come from synthesis run S2 and
-placement run P6.
+The block is signed off. The figures below come from the sign-off run on the routed
+layout R3, at SS with 5% OCV unless another corner is named.
 
 ==============================  ==================================================
 item                            value
 ==============================  ==================================================
 die                             324.0 × 129.6 um
 core                            319.68 × 125.28 um
-cells after synthesis           79,953, of which 803 are clock gates
+cells after synthesis           79,937, of which 803 are clock gates
 flip-flops                      20,394, of which 20,392 are in the scan chains
-placed instances                93,369, taps and buffers included
-SRAM macros                     16
-utilization                     52.4% at the floorplan, 54% after placement
-worst setup slack at SS         +29.5 ps with ideal clocks, no negative slack
-minimum period                  970.6 ps for ``clk``, 1,910 ps for ``hclk``
-worst hold slack                -9.3 ps with ideal clocks, from ``pass_in_data``
-                                to the west pass-through station
+placed instances                101,225 logic cells and 16 SRAM macros, fill and
+                                taps apart
+utilization                     52.4% at the floorplan, 57.1% routed
+worst setup slack               +47.3 ps at SS, every mode and corner met
+worst hold slack                +2.1 ps at FF, +5.8 ps at SS, on a scan input
+clock insertion, ``clk``        267.9 to 307.6 ps at SS, 39.6 ps of skew
+static IR drop                  1.87% on VDD, 2.75% on VSS
+power                           114.4 mW at SS on the workload run
 ==============================  ==================================================
 
-A first trial through the clock tree, routing and GDS (run R1) gave a ``clk`` insertion
-delay of 274 to 322 ps at the registers (slow corner) and met setup in every mode and
-corner of the sign-off run, at worst +43.9 ps. Hold is not met yet (-56.4 ps at SS,
--35.7 ps at FF, on input-port and scan-input paths), the static drop is 4.14% on VDD and
-5.30% on VSS against 3%, and the block is not signed off.
+The scan pins on the north edge come within 11 nm of the die edge on M5, so a
+neighbour that abuts the north edge must keep its metal clear of it.
 
 Hand-off views
 ==============
 
-None of the views has been built yet, and the repository has no make target for them
-yet. The block will be delivered with the views below, built from the repository and not
-stored in it.
+``make views`` writes the views below into ``build/views/`` from the finished layout. They
+are built from the repository and not stored in it. Each corner's timing model and
+parasitics are written in a session of their own, with only that corner's libraries
+loaded.
 
-==============  ================================================================
-view            contents
-==============  ================================================================
-GDS             the block's layout, macros merged
-LEF             abstract with outline, pins, blockages and supply pins on M9
-Liberty         timing model of the block at the sign-off corners
-netlist         the final Verilog netlist, with scan chains stitched
-SPEF            parasitics extracted from the final layout
-SDC             the block's constraints by mode (``func`` and ``shift``)
-bus plan        the long-bus table of the Ruhr-DET Specification, section
-                "Long buses", with routed lengths and segment slacks
-==============  ================================================================
+======================================  ================================================
+file                                    contents
+======================================  ================================================
+``ruhr_det.gds``                        the layout, SRAM outlines only (the kit's SRAMs
+                                        have no layout)
+``ruhr_det.lef``                        abstract: outline, pins, blockages on M1 to M9
+                                        over the whole die, supply pins on M9
+``ruhr_det.v``                          the routed netlist with the scan chains, without
+                                        fill, tap and decap cells
+``ruhr_det.sdc``,                       constraints of ``func`` and ``shift``, written
+``ruhr_det_shift.sdc``                  after the routed clock tree
+``ruhr_det_slow.lib``,                  timing models at SS and FF in ``func``
+``ruhr_det_fast.lib``
+``ruhr_det_slow.spef``,                 parasitics of the routed layout
+``ruhr_det_fast.spef``
+======================================  ================================================
 
-The SRAM macros have typical timing views only, so the Liberty figures that rest on them
-are estimates.
+The bus plan is the Routed Bus Plan, written by ``make bus-plan`` from the same layout and
+the parasitics of the sign-off run.
+
+The timing models are written from the ``func`` constraints without the input driving
+cell, so that the chip's own drivers count once. They carry no OCV derate, which the
+chip applies itself. The early figures stand in timing groups of their own, which the
+chip's timer must read. The clock crossings' exceptions are left out of the models, and
+the ports of each domain are checked against their own clock only. The models have no
+``scan_en`` arcs, because ``scan_en`` is held at 0 in ``func``. In run R3 the clock to
+``estimate_valid`` with 4 fF is 440.5 to 466.8 ps at SS and 248.5 to 262.7 ps at FF. The
+models contain combinational arcs from ``ahb_hwdata`` and ``hresetn`` to
+``ahb_hreadyout`` and ``ahb_hresp``, and from ``rst_n`` to ``gram_ready``, ``mf_ready``
+and ``estimate_valid``, which the chip must budget.
+
+The kit's extraction rules hold one model, so both SPEF files come from the same
+extraction. The SRAM macros have typical timing views only, so the Liberty figures that
+rest on them are estimates.
 
 Power and IR drop
 =================
 
-The supply pins are on M9. The block's grid must keep the static drop within 3% on each
-rail, measured from the block's M9 pins, with 5 mW for each 256×64 macro and 3 mW for
-each smaller one. The analysis feeds the grid at bump sites on a 43.2 um checkerboard,
-twice the M9 strap pitch. The drop has not been measured yet, because it needs a routed
-layout. This 3% is the block's share. The drop in the chip's grid up to the block's pins
-adds to it, and the chip's budget must hold both together.
+The supply pins are the block's M9 straps, 1.8 um wide every 10.8 um with VDD and VSS
+alternating. The chip connects to them from above, and no chip signal may cross the block
+on any layer. The block's drop is analysed with the supply fed at 24 bumps on a 43.2 um
+checkerboard, eight columns by three rows centred on the die. The bump positions are the
+``power.sources`` of the sign-off configuration, and the chip must feed the block at
+those positions or closer. The limit of 3% on each rail, with 5 mW for each 256×64 macro
+and 3 mW for each smaller one, is the block's share. The drop in the chip's grid up to
+the bumps adds to it, and the chip's budget must hold both together.

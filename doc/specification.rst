@@ -493,6 +493,45 @@ defaults are sent to the core by an automatic commit.
 restart at a block boundary. The behaviour seen at the ports is specified in the Ruhr-DET
 Interface Specification, section "Resets".
 
+Clock tree
+==========
+
+The ``clk`` tree starts at the ``clk`` pin in the middle of the north edge. The tree
+builder balances the register clock pins and the clock gates together, and each bank gate,
+which drives only its SRAM, is one sink of the register tree. The SRAM clock pins therefore
+arrive inside the registers' range and get no tree of their own. Clock wires are estimated
+at the resistance of M5, where the trunks run. ``hclk`` drives the control plane only and
+gets a small tree of its own.
+
+After the tree the constraints are read again, so that the port budgets count from the
+mean arrival at the registers, and setup and hold are repaired at both corners with a hold
+margin of 10 ps. The station fences are taken off before the tree, because repair cells
+join no fence and hold cells for the station registers found no room outside the columns
+(run R1). Hold repair may use the ``HB1xp67`` to ``HB4xp67`` delay cells.
+
+``make clock-report`` measures the arrivals on the routed database at each corner. The
+figures are taken midway between the early and late arrival, where the derates cancel,
+and the SRAM clock pins are reported apart from the flip-flops.
+
+=====================================================  ==============
+figure                                                 limit
+=====================================================  ==============
+``clk`` insertion delay, latest flip-flop, slow        400 ps
+``clk`` skew over the flip-flops, slow                 80 ps
+mean arrival, west against east port registers         30 ps, each corner
+``hclk`` skew over the flip-flops                      30 ps, each corner
+=====================================================  ==============
+
+In run R3 the ``clk`` arrivals at the flip-flops range from 267.9 to 307.6 ps at the slow
+corner (skew 39.6 ps), the SRAM clock pins from 268.5 to 293.3 ps, and the mean arrivals
+at the west and east port registers lie 7.5 ps apart at the slow corner and 4.8 ps at
+the fast one. ``hclk`` has a skew of 0.7 ps.
+
+Port registers are those whose D input comes from an input port, or whose output reaches
+an output port, through buffers and inverters only. Every switching port has a buffer,
+which the flow places next to its pin. The port buffers of the pass-through stand inside
+the station fences, so that each bit stays in its column.
+
 Timing constraints
 ==================
 
@@ -717,68 +756,95 @@ pass-through stations carries repeaters only.
      - from, to
      - stations
      - layers
-     - routed length, worst segment slack
+     - routed figures
    * - pass-through
      - 529
      - west edge to east edge
      - 2, at the edges
      - M6, M7
-     - first routed run
+     - Routed Bus Plan
    * - node input bus
      - 111, 77 and 43, and valid
      - east edge to each node, lanes end at their node
      - one at each node boundary
      - M4, M5
-     - first routed run
+     - Routed Bus Plan
    * - pivot request
      - 59 and valid
      - each node to the head
      - one at mid-block
      - M4 to M6
-     - first routed run
+     - Routed Bus Plan
    * - pivot broadcast
      - 49 and valid
      - head to all nodes
      - one at mid-block
      - M4 to M6
-     - first routed run
+     - Routed Bus Plan
    * - chain links
      - 68 and 2 credits each way
      - each node to its neighbours
      - none
      - M4, M5
-     - first routed run
+     - Routed Bus Plan
    * - return path
      - 58 each way
      - node 3 to node 0 and back
      - one at mid-block
      - M6, M7
-     - first routed run
+     - Routed Bus Plan
    * - estimate gather
      - 33 and a credit a lane
      - each node to the west edge, lanes start at their node
      - one at each node boundary
      - M4, M5
-     - first routed run
+     - Routed Bus Plan
 
-Routed lengths and the worst slack of each segment are entered from the first routed run
-and updated from the sign-off run. No route has been made yet.
+The routed length of each bus, its layers, the wires that cross each node boundary and
+the worst setup and hold slack of every station-to-station segment are in the Routed Bus
+Plan, which ``make bus-plan`` writes from the routed database and the parasitics of the
+sign-off run.
 
-At the cut between nodes 1 and 2 the buses other than the pass-through need about 540
-wires (78 node input, 110 pivot, 140 chain link, 116 return path, 68 gather and 25 for
-block information and credits). The M4 band offers about 1,280 tracks and M6 north of the
-pass-through about 1,100.
+At the cut between nodes 1 and 2 the buses other than the pass-through were planned at
+about 540 wires. The routed count is higher, because the pivot paths (151) and the chain
+links (199) carry more control than that estimate held, and the routed figure of each run
+is given in the Routed Bus Plan. The M4 band offers about 1,280 tracks and M6 north of
+the pass-through about 1,100.
 
 Power grid and IR drop
 ======================
 
 Standard cells are fed by M1 and M2 rails, with straps on M5 and M7, a mesh of M8 and
 M9, and the block's supply pins on M9. M6 carries no straps, only the via pads between M5
-and M7, to keep its tracks for the pass-through and the return path. The macros' supply
-pins on M4 are reached from the M5 straps that cross them.
+and M7, to keep its tracks for the pass-through and the return path. Each pad has a short
+M6 bar along its track, because the pad alone is below the M6 minimum area. The macros'
+supply pins on M4 are reached from the M5 straps that cross them.
+
+========  ===========  ===================  =============================
+layer     width        pitch of a pair      direction
+========  ===========  ===================  =============================
+M1, M2    0.018 um     a rail on each row   horizontal
+M5        0.12 um      2.7 um               vertical
+M7        0.16 um      2.7 um, over M5      vertical
+M8        1.7 um       5.4 um               horizontal
+M9        1.8 um       10.8 um              vertical
+========  ===========  ===================  =============================
+
+M8 and M9 carry no signals, so their straps are nearly as wide as the layer allows (2 um),
+and VDD and VSS alternate evenly. The sign-off drop analysis gives M8 and M9 the sheet
+resistance of M7, and with straps of 1.6 um every 10.8 um on M8 and every 21.6 um on M9
+the drop was 4.14% on VDD and 5.30% on VSS (run R1).
+
+The supply comes from 24 bumps on a checkerboard of 43.2 um, four M9 periods, in eight
+columns and three rows centred on the die, 12 for each rail. Each bump's 16 um pad stands
+over an M9 strap of its own rail and feeds it at four points. The sign-off configuration
+lists these points, which ``scripts/bump_sites.py`` writes from the placed DEF. Chip
+integration must place the bumps, or the feeds of the chip grid, at these positions.
 
 Static IR drop must stay within 3% on each rail, 18.9 mV at 0.63 V. The macros are taken
-at 5 mW for each 256×64 macro and 3 mW for each smaller one, accessed in each cycle.
+at 5 mW for each 256×64 macro and 3 mW for each smaller one, accessed in each cycle. The
+sign-off run on R3 gives 1.87% (11.8 mV) on VDD and 2.75% (17.3 mV) on VSS, both worst
+in the west pass-through station near the south-west corner, at 114.4 mW for the block.
 
 ================================  ======  ===========  ==========
 macros                            count   mW each      mW
@@ -789,12 +855,32 @@ macros                            count   mW each      mW
 total                                                  56
 ================================  ======  ===========  ==========
 
-At 0.63 V the macros draw about 89 mA. The standard-cell power follows from the
-activity of the sustained run and has not been measured yet.
+At 0.63 V the macros draw about 89 mA. The standard cells draw the rest of the block's
+power, which the sign-off run computes from the activity of the workload run.
 
 Threshold voltages
 ==================
 
 SLVT cells may make up at most 28% of the cell count. LVT cells are not restricted.
-Synthesis maps to LVT cells only, so runs S1 and S2 contain no SLVT cells. The split is
-reported again from each routed run.
+Synthesis maps to LVT cells only, and repair keeps to them. ``make vt-share`` counts the
+cells of the finished DEF by flavour, leaving out macros and physical cells (fill, taps,
+decaps), and fails above the limit.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit ``0b13c9e``, the last commit that changed ``rtl/``. The
+freeze also fixes the outline and the pins:
+
+==================  ===========================================================
+item                frozen value
+==================  ===========================================================
+RTL                 ``rtl/`` and ``rtl/models/`` as of ``0b13c9e``
+outline             die 324.0 × 129.6 um, core 2.16 um inside each die edge
+pin placement       ``flow/pins.tcl`` as of ``ad71fb5``: sides and layers as in
+                    the section "Stations and pins"
+==================  ===========================================================
+
+From the freeze on, a change to any of these needs a reason from a report, a review or a
+failing test, given in its commit message and in the record of the run in ``runs/``. The
+landing checks run the coverage check of the sign-off command on every landing.

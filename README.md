@@ -9,73 +9,80 @@ FFT cluster's 529-bit bus crosses the block through two pipeline stations. The b
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed layout, run P6](doc/images/placed.png)
+![Routed layout, run R3](doc/images/routed.png)
 
-The picture (written by `make doc/images/placed.png`) shows the placement of run P6: Gram, vector and forward banks on the south edge, factor banks
-on the north edge, the pass-through stations in the south rows at both edges and the long-bus stations in
-columns at the node boundaries.
+The picture (written by `make doc/images/routed.png`) shows the routed layout of run R3: Gram, vector
+and forward banks on the south edge, factor banks on the north edge, and the pass-through on M6 over
+the south rows between its stations at the two edges.
 
 ## Targets and results
 
-Figures come from commit `1a38542` and the runs named in [runs/](runs/README.rst). P6 is the placement
-(SS, 0.63 V, 100 C, 5% OCV, ideal clocks); R1 is a first trial through the clock tree, routing and GDS
-from that placement, on which the whole sign-off run was started.
+The block is signed off: `make signoff` on a clean checkout rebuilt the layout of run R3 to GDS, bit
+for bit, and the sign-off command gave `SIGNOFF PASS ruhr_det: 28 passed` (not applicable:
+frozen, antenna, rebuilt, levels, faults, record), and all 17 steps of the rebuild and the project's
+own checks passed. The checkout was at commit `fe02383` and moved to `99e1b05` before the own checks
+ran, which changed only the pass-through proof's netlist reader and the checks' self-test; the layout
+scripts are the same in both. The figures below come from that run unless another run is named, at SS, 0.63 V,
+100 C with 5% OCV and extracted parasitics. The main figures are recorded in
+[runs/signoff.csv](runs/signoff.csv), and an excerpt of the report is in
+[runs/r3_signoff_report.txt](runs/r3_signoff_report.txt).
 
-| target | specification | measured | run |
+| target | specification | measured | run or check |
 |---|---|---|---|
-| core clock `clk` | 1.0 GHz, 30 ps setup uncertainty | setup +29.5 ps placed; +43.9 ps routed, extracted, every mode and corner met | P6; sign-off on R1 |
-| fabric clock `hclk` | 500 MHz, 60 ps setup uncertainty | minimum period 1,910 ps | P6 |
-| scan shift | 100 MHz | setup +348.0 ps at SS, hold as in `func` | sign-off on R1 |
-| hold | 8 ps uncertainty, SS and FF | -56.4 ps at SS, -35.7 ps at FF (input-port and scan-input paths) | sign-off on R1 |
-| block time (`bench_rb_cycles`) | at most 11,000 cycles at four nodes | 9,612 cycles | bench run workload |
+| core clock `clk` | 1.0 GHz, 30 ps setup uncertainty | setup +47.3 ps at SS, met in every mode and corner | sign-off `slack` |
+| fabric clock `hclk` | 500 MHz, 60 ps setup uncertainty | met in every corner, worst output path +78.3 ps at SS | sign-off `slack` |
+| scan shift | 100 MHz | setup +309.7 ps at SS | sign-off `slack`, `shift` |
+| hold | 8 ps uncertainty, SS and FF | +5.8 ps at SS, +2.1 ps at FF, both modes | sign-off `slack` |
+| block time (`bench_rb_cycles`) | at most 11,000 cycles at four nodes | 9,612 cycles | sign-off `goals` |
 | pivot loop | r(j) in every node at most 12 cycles after the last accumulation | 11 cycles, asserted in every Cholesky | all bench runs |
-| accuracy | EVM at most -40 dB against double precision | -60.6 dB worst block, -60.7 dB overall | model self-check, case workload |
-| size | about 50,000 cells and 16 SRAM macros | 79,953 cells after synthesis, 16 macros | S2 |
-| outline | rectangle 2.5 : 1, long side west to east | die 324.0 x 129.6 um | P6 |
-| starting utilization | 52% | 52.4% at the floorplan, 53.5% after placement (floorplan check) | P6 |
-| scan | full scan, chains of at most 800 flip-flops | 32 chains of at most 656 flip-flops, holding all 20,392 scan flip-flops | P6, scan-shift simulation |
+| accuracy | EVM at most -40 dB against double precision | -60.6 dB worst block, -60.7 dB overall | model self-check |
+| size | about 50,000 cells and 16 SRAM macros | 79,937 cells after synthesis, 16 macros | sign-off `size`; listed in the pending file |
+| outline | rectangle 2.5 : 1, long side west to east | die 324.0 x 129.6 um, frozen | R3 |
+| starting utilization | 52% | 52.4% at the floorplan, 53.7% after placement, 57.1% routed | floorplan check, sign-off |
+| scan | full scan, chains of at most 800 flip-flops | 32 chains of at most 656, all 20,392 scan flip-flops, every link traced and shifted | `make scan-shift` on the routed netlist |
 | clock gates | on nodes and banks | 20 instantiated on nodes and banks, 783 more inferred | S2 |
-| SLVT share | at most 28% of cells | 0% (LVT only) | S2 |
-| signal layers | M1 to M7, M8 and M9 for power | routing layers limited to M2 to M7, grid on M1, M2, M5, M7, M8, M9 | P6, floorplan check |
-| pass-through | exactly two cycles on the netlist | proved by trace and by equivalence | P6, pass-through proof |
-| static IR drop | at most 3% per rail | 4.14% VDD, 5.30% VSS | sign-off on R1 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off coverage check |
-| DRC and LVS | no error beyond a stock block's | no DRC or LVS error | sign-off on R1 |
-| power | 5 mW per 256x64 SRAM and 3 mW per smaller one, in the IR-drop budget | 113.4 mW at SS on the workload run | sign-off on R1 |
-| sign-off | SIGNOFF PASS | not signed off: on R1 hold, IR drop, port buffers and one slew fail, and no figures are recorded yet; every other check has no failing item | sign-off on R1, CI |
+| clock tree | own limits (specification, "Clock tree") | `clk` 267.9 to 307.6 ps at SS, skew 39.6 ps; west and east port registers 7.5 ps apart; `hclk` skew 0.7 ps | `make clock-report` |
+| SLVT share | at most 28% of cells | 0% of 101,225 logic cells (LVT only) | `make vt-share` |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | sign-off `routing` |
+| pass-through | exactly two cycles on the netlist | proved by trace and by equivalence on the routed netlist | `make pass-through-proof` |
+| reset | no control output unknown after reset | none unknown, RTL and routed netlist | `make reset-x`, `make reset-x-netlist` |
+| static IR drop | at most 3% per rail | 1.87% VDD, 2.75% VSS | sign-off `ir` |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off `coverage` |
+| mutants | caught by the bench | 28 of 30 over all modules, 19 of 20 in control logic | sign-off `mutants` |
+| DRC and LVS | no error beyond a stock block's | none; router 0 violations | sign-off `drc`, `lvs` |
+| power | 5 mW per 256x64 SRAM and 3 mW per smaller one, in the IR-drop budget | 114.4 mW at SS on the workload run, 75.5 mW of it in the SRAMs | sign-off `power` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff` |
+
+The SRAM macros have typical timing views only, so the slacks of paths through them, their power and
+the drop are estimates. The DRC deck ran on 86 of the die's 429 windows, as the sign-off command draws
+them. The hold margin at FF is thin (+2.1 ps, on a scan input), and integration should keep the
+external minimum delays of the specification.
 
 ## Status
 
 Closed in this state: the specification, interface, review and integration documents; the bit-exact
-reference model and its test cases; the whole RTL at four nodes; the self-checking testbench with its
-eleven runs, which all pass; the constraints for `func`, `shift` and the flow; synthesis with clock-gate
-inference; scan insertion with 32 chains; the floorplan, power grid and placement with the long-bus
-stations and layer plan; the floorplan check, the scan-shift simulation, the reset-X simulation and the
-pass-through proof; equivalence of the placed netlist with the RTL; a first trial through the clock
-tree, routing and GDS (R1), on which equivalence, RTL comparison, gate simulation, crossings, DRC, LVS,
-antenna, routing, clocks, sdc, constrained and exceptions checks of the sign-off command had no
-failing item.
+reference model and its test cases; the whole RTL at four nodes, frozen as of commit `0b13c9e`
+together with the outline and the pin placement (Ruhr-DET Specification, section "RTL freeze");
+the self-checking testbench with its eleven runs; constraints by mode; synthesis with clock-gate
+inference; 32 scan chains; the floorplan, power grid, placement, clock tree, timing repair, routing
+and GDS (run R3); the whole sign-off run in both modes and all three corners; the project's own
+checks (floorplan, scan shift, reset X, pass-through proof, SLVT share, clock report), each of which
+fails on a bad input in `make checks-selftest`; the routed bus plan ([Routed Bus Plan](doc/bus_plan_routed.rst));
+and the hand-off views (`make views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both
+modes).
 
-Open, and listed in [signoff/pending](signoff/pending) with their figures:
+Open, and why:
 
 - The block is about 80,000 cells against a planned 50,000, because the credit-controlled substitution
-  keeps queues in every node (run S1 has the breakdown). Three nodes would come nearer the size but miss
-  the block time.
-- Four mutants survive the bench (the mutant check passes with 28 of 30 and 18 of 20). One sits on
-  a path of the head's pivot broadcast that the fixed Cholesky schedule never takes, and three change
-  only node 3's timing while results stay exact and the block time stays under 11,000 cycles. The
-  design review (D6, D7) gives the reasons.
-- Hold after the clock tree: 908 endpoints at FF and 383 at SS miss, on the input-port registers and
-  the scan inputs, where the repair inserted no hold cells (run R1).
-- Static IR drop of 4.14% on VDD and 5.30% on VSS against 3%, with the bump plan of the sign-off
-  configuration (run R1).
-- The flow keeps buffers off the ports, which the electrical check asks for (407 ports), and one net is
-  over its slew limit.
-- The M6 pads of the supply stacks break the router's minimum-area rule (27,277), although the DRC deck
-  finds nothing there.
-- The sign-off figures are not recorded in `runs/signoff.csv` yet, because R1 is a trial layout.
-- RTL freeze, `make signoff`, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the bus
-  plan's routed lengths and segment slacks. The design is not signed off.
+  keeps queues in every node (run S1 has the breakdown). The sign-off size check passes against the
+  locked setting, and the project's own row `cell_count` in [signoff/pending](signoff/pending) keeps
+  the miss against the planned size.
+- Three mutants survive the bench. One sits on a path of the head's pivot broadcast that the fixed
+  Cholesky schedule never takes, and two are the same change to node 3's column window drawn in both
+  sets, which changes only timing. The design review (D6, D7) gives the reasons.
+- The global route of R3 ends 3 tracks over the layer reserves on 3 edges at the mouth of the middle
+  channel, none over capacity, and detailed routing closed with no violation.
+- The hold margin at FF is +2.1 ps. No ECO was needed, and none was made.
 
 ## Building and testing
 
@@ -87,8 +94,18 @@ It runs the model's self-check, the bench in the four-state simulator, the contr
 the reset-X simulation, synthesis, `signoff run signoff/ruhr_det.toml --only lock,design,bench,coverage,mutants,size,goals`,
 the layout flow through detailed placement, the floorplan check, equivalence of the placed netlist with
 the RTL, the scan-shift simulation, the pass-through proof and `signoff run --early` on the placed DEF,
-and prints one pass and fail count. Single steps are `make synth`, `make place`, `make check-floorplan`,
-`make bench`, `make cases` and the other targets in the [Makefile](Makefile), [flow/flow.mk](flow/flow.mk)
+and prints one pass and fail count. It takes about 20 minutes.
+
+    make signoff
+
+rebuilds the block from the sources to GDS (`make synth place cts global-route route final`), runs
+every check of the sign-off command (`make signoff-run`, with `SIGNOFF_ARGS=--record` to renew
+`runs/signoff.csv`), then the reset-X, scan-shift and pass-through checks on the routed netlist, the
+SLVT share (`make vt-share`), the clock report (`make clock-report`), the routed bus plan
+(`make bus-plan`, with `RUN_NAME` naming the run), the hand-off views (`make views`) and the self-test of
+the own checks (`make checks-selftest`). It takes about 80 minutes, most of it in the sign-off
+command's timing audit. Other targets are in the [Makefile](Makefile), [flow/flow.mk](flow/flow.mk),
+[flow/checks.mk](flow/checks.mk), [flow/bus_plan.mk](flow/bus_plan.mk), [flow/views.mk](flow/views.mk)
 and [tools/tools.mk](tools/tools.mk).
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform in
@@ -104,11 +121,11 @@ and is not committed.
 | `rtl/` | SystemVerilog of the slice, one module per file; `rtl/models/` holds SRAM simulation models |
 | `tb/` | the top-level testbench, unit benches and the netlist checks' benches |
 | `model/` | bit-exact reference model, double-precision reference and case generator |
-| `tests/cases/` | test inputs and expected outputs written by the model |
+| `tests/cases/` | test inputs and expected outputs written by the model, and the own checks' bad inputs |
 | `constraints/` | SDC by mode and interface |
-| `flow/` | floorplan, pins, power grid, stations, bus layers, scan and placement scripts |
-| `scripts/` | floorplan check, netlist checks, layout picture and small generators |
+| `flow/` | floorplan, pins, power grid, stations, bus layers, scan, placement, clock tree and routing hooks, and the make includes of the checks, bus plan and views |
+| `scripts/` | floorplan, netlist, SLVT and clock checks, their self-test, the bus plan and view writers, the layout picture and small generators |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tools/` | everything that names a particular tool |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
+| `doc/` | specification, interface, routed bus plan, design review and integration notes |
