@@ -135,6 +135,10 @@ static IR drop                  1.87% on VDD, 2.75% on VSS
 power                           114.4 mW at SS on the workload run
 ==============================  ==================================================
 
+At FF only three endpoints hold with less than 8 ps, each the first flip-flop of a scan
+chain behind its ``scan_in`` port (+2.1, +6.2 and +7.5 ps), so the chip must not deliver
+``scan_in`` earlier than the minimum external delay of 0 from the mean ``clk`` arrival.
+
 The scan pins on the north edge come within 11 nm of the die edge on M5, so a
 neighbour that abuts the north edge must keep its metal clear of it.
 

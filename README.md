@@ -55,8 +55,8 @@ scripts are the same in both. The figures below come from that run unless anothe
 
 The SRAM macros have typical timing views only, so the slacks of paths through them, their power and
 the drop are estimates. The DRC deck ran on 86 of the die's 429 windows, as the sign-off command draws
-them. The hold margin at FF is thin (+2.1 ps, on a scan input), and integration should keep the
-external minimum delays of the specification.
+them. At FF only three endpoints hold with less than 8 ps, each the first flip-flop of a scan chain
+behind its `scan_in` port (+2.1, +6.2 and +7.5 ps), and every other endpoint has at least 8.5 ps.
 
 ## Status
 
@@ -82,7 +82,8 @@ Open, and why:
   sets, which changes only timing. The design review (D6, D7) gives the reasons.
 - The global route of R3 ends 3 tracks over the layer reserves on 3 edges at the mouth of the middle
   channel, none over capacity, and detailed routing closed with no violation.
-- The hold margin at FF is +2.1 ps. No ECO was needed, and none was made.
+- The hold margin at FF is +2.1 ps on `scan_in[28]`, although the flow repaired hold to a margin of
+  10 ps on its own estimate. No check fails, so no ECO was made.
 
 ## Building and testing
 
