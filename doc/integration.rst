@@ -109,7 +109,7 @@ Scan
 ====
 
 The block has 32 scan chains of at most 800 flip-flops, and the longest holds 656 in run
-P6. Chains 0 to 30 are on ``clk`` and chain 31 on ``hclk``. ``scan_en`` must be held at 0
+R3. Chains 0 to 30 are on ``clk`` and chain 31 on ``hclk``. ``scan_en`` must be held at 0
 in functional mode. In shift it also opens every clock gate of the block.
 
 State of the block

@@ -621,7 +621,7 @@ Full scan uses 32 chains of at most 800 flip-flops each, stitched in the layout 
 Chains 0 to 30 are on ``clk`` and chain 31 is on ``hclk``. The RTL declares
 ``scan_in[31:0]`` and ``scan_out[31:0]`` and ties ``scan_out`` low until stitching. The
 chain count was fixed after run S1, whose 20,260 flip-flops do not fit into 11 chains of
-800 on ``clk``. In run P6 the chains hold all 20,392 scan flip-flops, at most 656 in one
+800 on ``clk``. In runs P6 and R3 the chains hold all 20,392 scan flip-flops, at most 656 in one
 chain.
 
 Only the two flip-flops of ``reset_sync`` stay out of the chains. A chain never ends on
@@ -649,7 +649,8 @@ cells and macros after the scan swap   20,987 um²       run P6, at the floorpla
 core area at 52%                       40,360 um²       20,987 / 0.52
 core                                   319.68 × 125.28  2.5:1 die, height step of
                                        um               2.16 um, 40,050 um², 52.4%
-utilization after placement            54%              run P6
+utilization after placement            53.7%            run R3, port buffers
+                                                        included
 =====================================  ===============  ===================================
 
 The core height must be a multiple of 2.16 um, the least common multiple of the 0.27 um
@@ -717,8 +718,9 @@ Stations and pins
 
 Each pass-through station is a fence 8.1 um wide at its edge of the core, outside the
 macro row. It reaches from the core's south edge to just above the highest pass-through
-pin, about 54 um from the die's south edge, and holds the station's 529 flip-flops and
-the buffers they drive.
+pin, about 54 um from the die's south edge, and holds the station's 529 flip-flops, the
+buffers they drive and the buffers of its ports. The fences serve placement and are
+removed before the clock tree.
 
 The other long-bus stations stand in fences in the free band at the node boundaries,
 which lie near x = 84.5, 159.9 and 235.3 um from the core's west edge. The boundary
