@@ -20,7 +20,8 @@ the south rows between its stations at the two edges.
 The block is signed off: `make signoff` on a clean checkout rebuilt the layout of run R3 to GDS, bit
 for bit, and the sign-off command gave `SIGNOFF PASS ruhr_det: 28 passed` (not applicable:
 frozen, antenna, rebuilt, levels, faults, record), and all 17 steps of the rebuild and the project's
-own checks passed. The checkout was at commit `fe02383` and moved to `99e1b05` before the own checks
+own checks passed. The one miss still listed is the cell count against the planned size (see Status).
+The checkout was at commit `fe02383` and moved to `99e1b05` before the own checks
 ran, which changed only the pass-through proof's netlist reader and the checks' self-test; the layout
 scripts are the same in both. The figures below come from that run unless another run is named, at SS, 0.63 V,
 100 C with 5% OCV and extracted parasitics. The main figures are recorded in
