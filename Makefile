@@ -2,7 +2,7 @@ export PROJECT_ROOT := $(CURDIR)
 BUILD := build
 SIGNOFF_CONFIG := signoff/ruhr_det.toml
 
-.PHONY: all cases model-test bench ci signoff-ci signoff signoff-run early check-floorplan clean
+.PHONY: all cases model-test bench ci signoff-ci signoff-mutants signoff signoff-run early check-floorplan clean
 
 all: place
 
@@ -20,8 +20,16 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # sign-off checks that need only the sources
+# The mutant check runs alone, because it writes scripts and starts them while
+# other checks start processes, and it once stopped on such a script (text file
+# busy) when all ran together.
+SIGNOFF_THREADS := 12
+
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,size,goals --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,size,goals -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci
+
+signoff-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mutants
 
 # constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -33,7 +41,7 @@ ci:
 # every check of the sign-off command on the finished layout
 SIGNOFF_ARGS ?=
 signoff-run: $(FLOW_OUTPUT)/final.def $(FLOW_OUTPUT)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS)
 
 # the whole rebuild from the sources, the sign-off command and the project's own checks
 signoff:

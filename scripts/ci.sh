@@ -32,6 +32,7 @@ step reset-x make reset-x
 # implementation through placement
 step synthesis make synth
 step signoff-sources make signoff-ci
+step signoff-mutants make signoff-mutants
 step placement make place
 step check-floorplan make check-floorplan
 step equivalence make equivalence
