@@ -33,7 +33,7 @@ signoff-mutants:
 
 # constraints and taps on the placed design
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/early
 
 ci:
 	bash scripts/ci.sh

@@ -2,7 +2,7 @@
 # The run is always named. The database and the sign-off folder are those of
 # the current flow unless given, for example BUS_PLAN_SIGNOFF=build/signoff/full1.
 BUS_PLAN_RUN ?=
-BUS_PLAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+BUS_PLAN_ODB ?= $(FINAL_RESULTS)/6_final.odb
 BUS_PLAN_GRT_LOG ?= $(subst /results/,/logs/,$(dir $(abspath $(BUS_PLAN_ODB))))5_1_grt.log
 BUS_PLAN_SIGNOFF ?= $(BUILD)/signoff/full
 BUS_PLAN_SLOW_SPEF ?= $(BUS_PLAN_SIGNOFF)/parasitics/SS.spef

@@ -20,8 +20,8 @@ vt-share: $(VT_DEF)
 		[ $$status -eq 0 ] && grep -q '^vt share: PASS' $(CHECKS_DIR)/vt_share.log
 
 # clock arrivals on the routed database, at each corner of the flow
-CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_ODB ?= $(FINAL_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 CLOCK_SPEF_SLOW ?= $(CLOCK_SPEF)
 CLOCK_SPEF_FAST ?= $(CLOCK_SPEF)
 CLOCK_INSERTION_LIMIT_PS ?= 400

@@ -72,6 +72,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
 
+# hold ECO on the routed database
+# Flat timing at the top can read a block's hold a few ps worse than the block
+# alone, so every endpoint that meets hold at the fast corner by less than
+# 10 ps gets a delay cell, where setup has 100 ps to spare.
+export ECO_HOLD_MARGIN = 10
+export ECO_SETUP_RESERVE = 100
+export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_L
+
 # finishing
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl
 export GDS_ALLOW_EMPTY = fakeram.*

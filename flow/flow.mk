@@ -1,5 +1,6 @@
 FLOW_WORK := $(PROJECT_ROOT)/$(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ruhr_det/base
+FINAL_RESULTS := $(FLOW_WORK)/results/asap7/ruhr_det/eco
 FLOW_OUTPUT := $(BUILD)/flow/ruhr_det
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC := $(PROJECT_ROOT)/constraints/flow.sdc
@@ -24,9 +25,10 @@ FLOORPLAN_SCRIPTS := $(wildcard flow/config.mk flow/pins.tcl flow/floorplan.tcl 
 PLACE_SCRIPTS := $(wildcard flow/first_place.tcl flow/scan_stitch.tcl flow/bus_layers.tcl flow/port_buffers.tcl $(PNR_NET_LAYERS_TCL))
 CTS_SCRIPTS := $(wildcard flow/clock_tree.tcl flow/cts.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/route_layers.tcl)
+ECO_SCRIPTS := $(wildcard flow/eco_hold.tcl)
 FINAL_SCRIPTS := $(wildcard flow/final.tcl)
 
-.PHONY: floorplan place cts global-route route final check-floorplan layout-picture FORCE
+.PHONY: floorplan place cts global-route route eco final check-floorplan layout-picture FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -64,13 +66,15 @@ global-route: $(FLOW_RESULTS)/5_1_grt.odb
 
 route: $(FLOW_RESULTS)/5_route.odb
 
+eco: $(FINAL_RESULTS)/5_route.odb
+
 final: $(FLOW_OUTPUT)/final.def $(FLOW_OUTPUT)/final.gds
 
 # the sign-off configuration reads the finished layout under these names
-$(FLOW_OUTPUT)/final.def: $(FLOW_RESULTS)/6_final.gds
-	cp $(FLOW_RESULTS)/6_final.def $@
+$(FLOW_OUTPUT)/final.def: $(FINAL_RESULTS)/6_final.gds
+	cp $(FINAL_RESULTS)/6_final.def $@
 
-$(FLOW_OUTPUT)/final.gds: $(FLOW_RESULTS)/6_final.gds
+$(FLOW_OUTPUT)/final.gds: $(FINAL_RESULTS)/6_final.gds
 	cp $< $@
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS)
@@ -82,8 +86,16 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
-	$(FLOW_MAKE) do-final do-gds
+# The hold ECO works on the routed database and writes its own flow variant,
+# from which the finished layout is made.
+$(FINAL_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(ROUTE_SCRIPTS)
+	@mkdir -p $(@D)
+	ECO_RESULTS=$(FINAL_RESULTS) $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		|| { rm -f $@; exit 1; }
+	cp $(FLOW_RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
+
+$(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-final do-gds
 
 # floorplan and scan targets on the placed design, or on CHECK_DEF
 CHECK_DEF ?= $(PLACED_DEF)

@@ -1,4 +1,4 @@
-VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_RESULTS ?= $(FINAL_RESULTS)
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CORNERS := slow fast
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/ruhr_det,.gds .lef .v .sdc _shift.sdc \

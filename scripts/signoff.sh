@@ -24,7 +24,7 @@ step() {
     fi
 }
 
-final_netlist=build/flow/results/asap7/ruhr_det/base/6_final.v
+final_netlist=build/flow/results/asap7/ruhr_det/eco/6_final.v
 
 # implementation
 step synthesis make synth
@@ -33,6 +33,7 @@ step check-floorplan make check-floorplan
 step clock-tree make cts
 step global-route make global-route
 step detailed-route make route
+step hold-eco make eco
 step finish make final
 
 # sign-off command, every check
