@@ -3,7 +3,8 @@
 # the current flow unless given, for example BUS_PLAN_SIGNOFF=build/signoff/full1.
 BUS_PLAN_RUN ?=
 BUS_PLAN_ODB ?= $(FINAL_RESULTS)/6_final.odb
-BUS_PLAN_GRT_LOG ?= $(subst /results/,/logs/,$(dir $(abspath $(BUS_PLAN_ODB))))5_1_grt.log
+# global routing runs before the hold ECO, in the flow's first variant
+BUS_PLAN_GRT_LOG ?= $(subst /results/,/logs/,$(FLOW_RESULTS))/5_1_grt.log
 BUS_PLAN_SIGNOFF ?= $(BUILD)/signoff/full
 BUS_PLAN_SLOW_SPEF ?= $(BUS_PLAN_SIGNOFF)/parasitics/SS.spef
 BUS_PLAN_FAST_SPEF ?= $(BUS_PLAN_SIGNOFF)/parasitics/FF.spef
