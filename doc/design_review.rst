@@ -12,9 +12,9 @@ layout flow.
 The last column names the test or run that covers each finding and its result. The
 bench has eleven runs, all of which pass in both simulators, and the pivot-loop assertion
 is checked in every Cholesky of every run. The strength of the bench is measured by the
-sign-off mutant check, which passes with 28 of 30 mutants caught over all modules and 19
-of 20 in control logic in the sign-off run on R3. Its three survivors are D6 and D7. The
-whole sign-off run on the routed layout R3 gave SIGNOFF PASS.
+sign-off mutant check, which passes with 28 of 30 mutants caught over all modules and 18
+of 20 in control logic in the sign-off run on R4. Its four survivors are D6 and D7. The
+whole sign-off runs on the routed layouts R3 and R4 gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -137,9 +137,10 @@ whole sign-off run on the routed layout R3 gave SIGNOFF PASS.
      - medium
      - The flow's constraints leave ``scan_en`` free, and the sign-off modes fix it by
        case analysis.
-     - Timed in ``shift`` at SS, TT and FF in the sign-off run on R3, and met: hold
-       +2.1 ps at FF and +5.8 ps at SS, on a scan input. In R1 it missed by 35.7 ps at
-       FF, and the repair after the tree mended it (runs R2 and R3).
+     - Timed in ``shift`` at SS, TT and FF in the sign-off runs on R3 and R4, and met:
+       hold +2.1 ps at FF on a scan input in R3, and +9.1 ps at FF and +24.3 ps at SS
+       after the hold ECO of R4. In R1 it missed by 35.7 ps at FF, and the repair after
+       the tree mended it (runs R2 and R3).
    * - R14
      - Each fakeram has its pins on one vertical M4 edge. Unrotated, the pins face rows
        4 to 13 um wide, which get no taps and have no room for hold buffers.
@@ -259,9 +260,10 @@ whole sign-off run on the routed layout R3 gave SIGNOFF PASS.
      - low
      - None. The specification leaves latency open, and the block-time limit still
        holds under both.
-     - Mutant check: in the sign-off run on R3 survivors 33 and 97, the same change
-       to the column window drawn in both sets. The CMAC mutant survived as 112 in an
-       earlier draw. Block times measured in simulation.
+     - Mutant check: in the sign-off run on R4 survivors 33 and 96, the same change
+       to the column window drawn in both sets, and 112, the CMAC mutant (R3 counted
+       97 for the column window and not the CMAC mutant). Block times measured in
+       simulation.
    * - D8
      - After the clock tree of R1, hold repair stopped at -59.7 ps with no room for
        more hold cells. The pass-through registers stand in exclusive fences, which
@@ -293,3 +295,15 @@ whole sign-off run on the routed layout R3 gave SIGNOFF PASS.
      - Every scan link is traced in the netlist before the shift simulation.
      - ``make checks-selftest``: the swapped, moved and removed chain files fail at
        the trace, and a wrong polarity fails in the simulation.
+   * - D12
+     - The flow's saved constraints time the input ports from a register chosen after
+       the tree on estimated wires. On the routed layout sign-off chose one that
+       arrives about 5 ps earlier at FF, so the flow read 7.4 ps of hold on
+       ``scan_in[28]`` where sign-off read 2.1 ps, less than flat timing at the top may
+       take away.
+     - medium
+     - A hold ECO on the routed database reads the constraints again on the routed
+       tree and adds a delay cell wherever hold at FF is under 10 ps and setup has
+       100 ps to spare (``make eco``).
+     - Run R4: 48 delay cells, hold +9.1 ps at FF in the whole sign-off run, setup
+       unchanged at +47.3 ps.

@@ -28,7 +28,7 @@ Specification, section "RTL freeze"). Every switching port has a buffer next to 
 
 Budgets count from the mean clock arrival at the block's registers. The chip's clock
 tree must therefore deliver ``clk`` and ``hclk`` to the block's pins earlier by the
-block's insertion delay. In run R3 the mean arrival at the registers is 283.6 ps for
+block's insertion delay. In runs R3 and R4 the mean arrival at the registers is 283.6 ps for
 ``clk`` and 68.6 ps for ``hclk`` at the slow corner, and 165.9 ps and 39.4 ps at the fast
 corner (``make clock-report``).
 
@@ -116,7 +116,7 @@ State of the block
 ==================
 
 The block is signed off. The figures below come from the sign-off run on the routed
-layout R3, at SS with 5% OCV unless another corner is named.
+layout R4, at SS with 5% OCV unless another corner is named.
 
 ==============================  ==================================================
 item                            value
@@ -125,18 +125,19 @@ die                             324.0 × 129.6 um
 core                            319.68 × 125.28 um
 cells after synthesis           79,937, of which 803 are clock gates
 flip-flops                      20,394, of which 20,392 are in the scan chains
-placed instances                101,225 logic cells and 16 SRAM macros, fill and
+placed instances                101,273 logic cells and 16 SRAM macros, fill and
                                 taps apart
 utilization                     52.4% at the floorplan, 57.1% routed
 worst setup slack               +47.3 ps at SS, every mode and corner met
-worst hold slack                +2.1 ps at FF, +5.8 ps at SS, on a scan input
+worst hold slack                +9.1 ps at FF, +24.3 ps at SS
 clock insertion, ``clk``        267.9 to 307.6 ps at SS, 39.6 ps of skew
 static IR drop                  1.87% on VDD, 2.75% on VSS
 power                           114.4 mW at SS on the workload run
 ==============================  ==================================================
 
-At FF only three endpoints hold with less than 8 ps, each the first flip-flop of a scan
-chain behind its ``scan_in`` port (+2.1, +6.2 and +7.5 ps), so the chip must not deliver
+A hold ECO on the routed database gave every endpoint that held by less than 10 ps at
+FF in the flow's own timing a delay cell, 48 in all, every one on a scan link, so that
+the block keeps some margin for flat timing at the top. The chip must still not deliver
 ``scan_in`` earlier than the minimum external delay of 0 from the mean ``clk`` arrival.
 
 The scan pins on the north edge come within 11 nm of the die edge on M5, so a

@@ -509,6 +509,12 @@ margin of 10 ps. The station fences are taken off before the tree, because repai
 join no fence and hold cells for the station registers found no room outside the columns
 (run R1). Hold repair may use the ``HB1xp67`` to ``HB4xp67`` delay cells.
 
+After detailed routing, a hold ECO (``make eco``) extracts the layout, reads the constraints
+again on the routed tree and puts an ``HB1xp67`` delay cell ahead of every endpoint that meets
+hold at the fast corner by less than 10 ps, where setup has at least 100 ps to spare. The
+margin allows for flat timing at the top, which can read a block's hold a few picoseconds worse
+than the block alone. In run R4 the ECO added 48 delay cells, all on scan links.
+
 ``make clock-report`` measures the arrivals on the routed database at each corner. The
 figures are taken midway between the early and late arrival, where the derates cancel,
 and the SRAM clock pins are reported apart from the flip-flops.
@@ -522,7 +528,7 @@ mean arrival, west against east port registers         30 ps, each corner
 ``hclk`` skew over the flip-flops                      30 ps, each corner
 =====================================================  ==============
 
-In run R3 the ``clk`` arrivals at the flip-flops range from 267.9 to 307.6 ps at the slow
+In runs R3 and R4 the ``clk`` arrivals at the flip-flops range from 267.9 to 307.6 ps at the slow
 corner (skew 39.6 ps), the SRAM clock pins from 268.5 to 293.3 ps, and the mean arrivals
 at the west and east port registers lie 7.5 ps apart at the slow corner and 4.8 ps at
 the fast one. ``hclk`` has a skew of 0.7 ps.
@@ -845,7 +851,7 @@ integration must place the bumps, or the feeds of the chip grid, at these positi
 
 Static IR drop must stay within 3% on each rail, 18.9 mV at 0.63 V. The macros are taken
 at 5 mW for each 256×64 macro and 3 mW for each smaller one, accessed in each cycle. The
-sign-off run on R3 gives 1.87% (11.8 mV) on VDD and 2.75% (17.3 mV) on VSS, both worst
+sign-off runs on R3 and R4 give 1.87% (11.8 mV) on VDD and 2.75% (17.3 mV) on VSS, both worst
 in the west pass-through station near the south-west corner, at 114.4 mW for the block.
 
 ================================  ======  ===========  ==========

@@ -21,6 +21,7 @@ R1   ff3223b        detailed route, GDS   +33.9       0         -34.9 [4]_  0 [5
 T1   ff3223b        clock tree (trial)    +32.9       0         +10.0 [6]_  -         -       -                  `R2, R3 <r2_r3_hold_ports_grid.rst>`_
 R2   8c096eb [7]_   detailed route, GDS   +39.2 [8]_  0         +10.0 [8]_  62 [5]_   3       22,981 um2         `R2, R3 <r2_r3_hold_ports_grid.rst>`_
 R3   8c096eb        sign-off, GDS         +47.3 [9]_  0         +2.1 [9]_   3 [5]_    0       22,876 um2         `R2, R3 <r2_r3_hold_ports_grid.rst>`_
+R4   8c096eb [10]_  hold ECO, sign-off    +47.3 [9]_  0         +9.1 [9]_   3 [5]_    0       22,878 um2         `R4 <r4_hold_eco.rst>`_
 ===  =============  ====================  ==========  ========  ==========  ========  ======  =================  =====================================
 
 .. [1] The synthesis tool's own estimate of the layout (wires, clock tree, port buffers). With ideal
@@ -37,5 +38,7 @@ R3   8c096eb        sign-off, GDS         +47.3 [9]_  0         +2.1 [9]_   3 [5
 .. [7] The flow of that commit without the last change to ``flow/macros.tcl``, which R3 added.
 .. [8] After the repair at global route, with estimated wires. The sign-off run on R2 was limited to
    slack, electrical and ir, all of which passed.
-.. [9] From the whole sign-off run, extracted, in every mode: setup at SS, hold at FF (+5.8 ps at SS).
-   The run gave SIGNOFF PASS, and its main figures are in ``signoff.csv``.
+.. [9] From the whole sign-off run, extracted, in every mode: setup at SS, hold at FF (+5.8 ps at SS
+   in R3, +24.3 ps in R4). Both runs gave SIGNOFF PASS. ``signoff.csv`` holds the main figures of R4.
+.. [10] The RTL and flow of R3, bit for bit the same up to detailed routing, with the hold ECO of
+   commit 93382a5 after it. The whole rebuild and sign-off ran with ``make signoff`` at 16e4b13.
