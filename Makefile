@@ -11,6 +11,9 @@ all: place
 -include flow/checks.mk
 -include flow/bus_plan.mk
 -include flow/views.mk
+-include flow/drc_coverage.mk
+-include flow/timing_report.mk
+-include flow/pictures.mk
 
 # reference model and its test inputs
 cases:
@@ -25,8 +28,11 @@ model-test:
 # busy) when all ran together.
 SIGNOFF_THREADS := 12
 
-signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,size,goals -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci
+# The goals include the frozen die area, which the placement check measures,
+# so this call reads the placed design in place of the finished one.
+signoff-ci: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,size,placement,goals -D layout=$(PLACED_DEF) \
+		-j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci
 
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mutants

@@ -14,7 +14,10 @@ Massive MIMO: State-of-the-Art and Future Directions".
 
 The slice is implemented in ASAP7 at 1.0 GHz and placed flat as one sign-off level,
 ``ruhr_det``. It contains about 80,000 standard cells (79,953 after synthesis in run S2,
-803 of them clock gates) and 16 SRAM macros. The ports, stream formats and registers are
+803 of them clock gates) and 16 SRAM macros. The planned size is about 80,000 cells at
+four nodes. It replaces a first estimate of about 50,000, which left out the item queues
+that the credit-controlled substitution needs in every node (about 3,900 flip-flops a
+node in run S1). The ports, stream formats and registers are
 defined in the Ruhr-DET Interface Specification.
 
 Data distribution

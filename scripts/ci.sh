@@ -31,9 +31,9 @@ step reset-x make reset-x
 
 # implementation through placement
 step synthesis make synth
-step signoff-sources make signoff-ci
 step signoff-mutants make signoff-mutants
 step placement make place
+step signoff-sources make signoff-ci
 step check-floorplan make check-floorplan
 step equivalence make equivalence
 step scan-shift make scan-shift

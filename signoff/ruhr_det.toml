@@ -1,9 +1,13 @@
 include = "signoff/ruhr_det.limits.toml"
 design = "design.json"
 
+# CI judges the placement and the outline on the placed design
+[vars]
+layout = "build/flow/ruhr_det/final.def"
+
 [files]
 synth = "build/flow/ruhr_det/synth.v"
-def = "build/flow/ruhr_det/final.def"
+def = "$layout"
 gds = "build/flow/ruhr_det/final.gds"
 
 [[mode]]
