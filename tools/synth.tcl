@@ -21,7 +21,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 set_reset_inputs {rst_n hresetn}
-read_rtl -top ruhr_det $::env(SYNTH_RTL)
+
+# top-level overrides such as NODE_COUNT=3, none by default
+set rtl_options {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend rtl_options -parameter $parameter
+    }
+}
+read_rtl -top ruhr_det {*}$rtl_options $::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The test enable of each inferred gate is joined to scan_en when the flip-flops are swapped for scan.

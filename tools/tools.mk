@@ -21,6 +21,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 SYNTH_SDC := constraints/flow.sdc
 SYNTH_VT := LVT
 SYNTH_MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+SYNTH_PARAMETERS ?=
 
 synth: $(SYNTH_NETLIST)
 
@@ -28,10 +29,16 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	SYNTH_DIR=$(@D) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_MACROS="$(SYNTH_MACROS)" \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; rm -f $@; exit 1; }
 	@grep -h 'FLOW-04[0-2]\]' $(@D)/synth.log >> $(@D)/synth_summary.txt
 	@cat $(@D)/synth_summary.txt
+
+# one node count in a folder of its own (make synth-nodes NODES=3), for sizing only
+.PHONY: synth-nodes
+synth-nodes:
+	@test -n "$(NODES)" || { echo "synth-nodes needs NODES, such as NODES=3"; exit 1; }
+	$(MAKE) synth BUILD=$(BUILD)/node_count/$(NODES) SYNTH_PARAMETERS=NODE_COUNT=$(NODES)
 
 # equivalence of a netlist with the RTL
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the real folder
