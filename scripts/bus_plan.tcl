@@ -9,8 +9,8 @@ switch -- $step {
   wires {
     read_db $::env(BUS_PLAN_ODB)
   }
-  setup - hold {
-    set corner [dict get {setup slow hold fast} $step]
+  setup_slow - hold_fast - hold_slow {
+    lassign [split $step _] check corner
     set spef $::env(BUS_PLAN_SPEF)
     if {![file readable $spef]} {
       utl::error FLW 970 "No parasitics for the $corner corner at $spef."
@@ -485,7 +485,7 @@ foreach entry $segments {
 
 # worst slack of each segment
 if {$step ne "wires"} {
-  set delay [dict get {setup max hold min} $step]
+  set delay [dict get {setup max hold min} $check]
   set rows {}
   foreach entry $segments cone $cones index [lsearch -all $segments *] {
     lassign $entry bus from to source_list end_list carries
@@ -520,10 +520,13 @@ if {$step ne "wires"} {
       utl::error FLW 978 "No timed path of $bus from $from to $to."
     }
     lassign $worst slack startpoint endpoint
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      utl::error FLW 987 "The $check slack of $bus from $from to $to cannot be read ($slack)."
+    }
     lappend rows [list $index $bus $from $to $carries [format %.1f $slack] $startpoint $endpoint]
   }
   write_csv slack_$step.csv {segment bus from to carries slack_ps startpoint endpoint} $rows
-  utl::info FLW 979 "Worst $step slack of [llength $rows] segments written."
+  utl::info FLW 979 "Worst $check slack at the $corner corner of [llength $rows] segments written."
   exit 0
 }
 

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -29,9 +31,12 @@ def read_rows(folder, name, columns):
 
 def number(text, path):
     try:
-        return float(text)
+        value = float(text)
     except ValueError:
         fail(f"{path}: '{text}' is not a number")
+    if not math.isfinite(value):
+        fail(f"{path}: '{text}' is not a finite number")
+    return value
 
 
 def grouped(value, digits=0):
@@ -66,6 +71,40 @@ def station_list(text):
     return ", ".join(f"{pattern} ({count})" for pattern, count in patterns.items())
 
 
+# buses that every plan must measure
+LISTED_BUSES = ["pass-through", "node input lane 0", "node input common", "pivot request", "pivot broadcast",
+                "chain links", "return path", "estimate gather"]
+
+CORNERS = {"slow": "SS", "fast": "FF"}
+
+
+# Paths are shown from the project's root, or else from the sign-off folder,
+# so that no folder outside the project is named.
+def shown(path, signoff):
+    path = Path(path).resolve()
+    for root in (Path.cwd().resolve(), Path(signoff).resolve()):
+        if path.is_relative_to(root):
+            return str(path.relative_to(root))
+    return path.name
+
+
+def signoff_report(folder):
+    path = Path(folder) / "report.json"
+    if not path.is_file():
+        fail(f"{path} is missing, so the parasitics cannot be tied to a sign-off run")
+    try:
+        report = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"{path} cannot be read: {error}")
+    for key in ("version", "verdict", "not_run"):
+        if key not in report:
+            fail(f"{path} has no {key}")
+    if report["verdict"] == "PARTIAL" or report["not_run"]:
+        fail(f"{path} is not a whole sign-off run (verdict {report['verdict']}, not run: "
+             f"{', '.join(report['not_run']) or 'none'})")
+    return report
+
+
 def segment_name(row):
     name = f"{row['from']} to {row['to']}"
     return f"{name} ({row['carries']})" if row["carries"] else name
@@ -76,19 +115,26 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("page", type=Path)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--commit", required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--grt-log", required=True)
+    parser.add_argument("--signoff", required=True)
     parser.add_argument("--slow-spef", required=True)
     parser.add_argument("--fast-spef", required=True)
+    parser.add_argument("--sdc", required=True)
     options = parser.parse_args()
     folder = options.folder
+    report = signoff_report(options.signoff)
+    slow_spef = shown(options.slow_spef, options.signoff)
+    fast_spef = shown(options.fast_spef, options.signoff)
 
     buses = read_rows(folder, "buses.csv", ["bus", "bits", "nets", "stations", "length_um", "longest_net", "longest_um"])
     layers = read_rows(folder, "bus_layers.csv", ["bus", "layer", "length_um", "y_10_um", "y_50_um", "y_90_um"])
     segments = read_rows(folder, "segments.csv",
                          ["segment", "bus", "from", "to", "carries", "bits", "nets", "length_um"])
-    setup = read_rows(folder, "slack_setup.csv", ["segment", "bus", "from", "to", "slack_ps"])
-    hold = read_rows(folder, "slack_hold.csv", ["segment", "bus", "from", "to", "slack_ps"])
+    slack_columns = ["segment", "bus", "from", "to", "slack_ps", "startpoint", "endpoint"]
+    setup = read_rows(folder, "slack_setup_slow.csv", slack_columns)
+    hold_corners = {corner: read_rows(folder, f"slack_hold_{corner}.csv", slack_columns) for corner in CORNERS}
     stations = read_rows(folder, "stations.csv", ["station", "registers", "x_um", "boundary", "from_boundary_um"])
     boundaries = read_rows(folder, "boundaries.csv",
                            ["boundary", "x_um", "layer", "crossings", "tracks_free", "tracks_through",
@@ -97,16 +143,41 @@ def main():
     overflow = read_rows(folder, "overflow.csv",
                          ["layer", "resource", "demand", "usage_percent", "overflow"])
 
-    # slack of every segment from both corners
+    # slack of every segment, setup at the slow corner and hold at the worse corner
     setup_by_index = {row["segment"]: row for row in setup}
-    hold_by_index = {row["segment"]: row for row in hold}
-    if setup_by_index.keys() != hold_by_index.keys():
-        fail("the setup and hold runs timed different segments")
+    hold_by_index = {}
+    for corner, rows in hold_corners.items():
+        if {row["segment"] for row in rows} != setup_by_index.keys():
+            fail(f"the setup run and the hold run at the {corner} corner timed different segments")
+        for row in rows:
+            row["corner"] = CORNERS[corner]
+            kept = hold_by_index.get(row["segment"])
+            if kept is None or number(row["slack_ps"], f"slack_hold_{corner}.csv") < number(kept["slack_ps"], ""):
+                hold_by_index[row["segment"]] = row
     for row in segments:
-        for corner, found in (("setup", setup_by_index), ("hold", hold_by_index)):
+        for check, found in (("setup", setup_by_index), ("hold", hold_by_index)):
             timed = found.get(row["segment"])
             if timed is None or (timed["bus"], timed["from"], timed["to"]) != (row["bus"], row["from"], row["to"]):
-                fail(f"no {corner} slack for segment {row['segment']} ({row['bus']}, {segment_name(row)})")
+                fail(f"no {check} slack for segment {row['segment']} ({row['bus']}, {segment_name(row)})")
+        if int(number(row["bits"], "segments.csv")) < 1 or number(row["length_um"], "segments.csv") <= 0:
+            fail(f"segment {row['segment']} ({row['bus']}, {segment_name(row)}) has no bits or no routed length")
+
+    # every listed bus, with its segments and layers
+    measured = {row["bus"] for row in buses}
+    for bus in LISTED_BUSES:
+        if bus not in measured:
+            fail(f"the bus '{bus}' was not measured")
+    by_bus = {}
+    for row in layers:
+        by_bus.setdefault(row["bus"], {})[row["layer"]] = row
+    for row in buses:
+        if row["bus"] not in by_bus:
+            fail(f"the bus '{row['bus']}' has no routed length on any layer")
+        if not any(segment["bus"] == row["bus"] for segment in segments):
+            fail(f"the bus '{row['bus']}' has no segment")
+        m6 = by_bus[row["bus"]].get("M6")
+        if m6 and number(m6["length_um"], "bus_layers.csv") > 0 and not m6["y_10_um"]:
+            fail(f"the bus '{row['bus']}' has wire on M6 but no height")
 
     total_overflow = [row for row in overflow if row["layer"] == "Total"]
     if len(total_overflow) != 1:
@@ -114,16 +185,18 @@ def main():
     overflow_tracks = int(number(total_overflow[0]["overflow"], "overflow.csv"))
 
     out = []
-    out.append(f".. Generated by ``make bus-plan BUS_PLAN_RUN={options.run}``. Edit the scripts that make it, "
-               "not this file.")
+    out.append(f".. Generated by scripts/bus_plan.tcl and scripts/bus_plan_table.py through ``make bus-plan "
+               f"BUS_PLAN_RUN={options.run}``. Edit those scripts, not this file.")
     out.append("")
     out.append(section("Routed Bus Plan", "="))
     out.append("")
     out.append(
-        f"The figures on this page were measured on run {options.run} by ``make bus-plan``. The wires come from "
-        f"the routed database ``{options.odb}``. Setup slack is taken at the slow corner with ``{options.slow_spef}`` "
-        f"and hold slack at the fast corner with ``{options.fast_spef}``, both from the sign-off run of the same "
-        "layout, with the constraints of the ``func`` mode and one corner loaded at a time.")
+        f"The figures on this page were measured by ``make bus-plan`` on run {options.run}, built from commit "
+        f"{options.commit}. The wires are read from the routed database ``{options.odb}``. The slacks are timed "
+        f"with the parasitics of the whole sign-off run on the same layout (sign-off {report['version']}, verdict "
+        f"{report['verdict']}), ``{slow_spef}`` at the slow corner (SS) and ``{fast_spef}`` at the fast corner "
+        f"(FF). The constraints are those of the ``func`` mode (``{options.sdc}``), and one corner is loaded at a "
+        "time. Setup slack is taken at SS. Hold slack is taken at both corners, and the worse one is given.")
     out.append("")
     out.append(
         "A bus is found from the registers at the ends of each of its segments. The nets of a segment are those "
@@ -131,10 +204,6 @@ def main():
         "counted at the narrower end of a segment, as the registers that send or those that receive, whichever "
         "are fewer. A net that serves two buses is counted in both.")
     out.append("")
-
-    by_bus = {}
-    for row in layers:
-        by_bus.setdefault(row["bus"], {})[row["layer"]] = row
 
     out.append(section("Buses"))
     out.append("")
@@ -165,7 +234,7 @@ def main():
         for layer in signal_layers:
             cells.append(grouped(number(lengths[layer]["length_um"], "bus_layers.csv")) if layer in lengths else "0")
         m6 = lengths.get("M6")
-        cells.append(f"{m6['y_10_um']} to {m6['y_90_um']}" if m6 and m6["y_10_um"] else "-")
+        cells.append(f"{m6['y_10_um']} to {m6['y_90_um']}" if m6 and m6["y_10_um"] else "none")
         rows.append(cells)
     out.append(table(["bus"] + signal_layers + ["M6 height"], rows))
     out.append("")
@@ -174,33 +243,48 @@ def main():
     out.append("")
     out.append(
         "Each segment runs from the registers that send to those that receive, where a station, a node, a unit "
-        "at the end of the block or a port stands at either end. Its slack is the worst of its paths, setup at "
-        "the slow corner and hold at the fast corner. The segments at the pass-through ports are timed against "
-        "the port budgets, which count from the mean clock arrival as the layout tool finds it, so they can "
-        "differ from the sign-off run's own figures for those ports. The last rows give the enable of each "
-        "node's clock gate, which every valid that enters the node reaches, from any register.")
+        "at the end of the block or a port stands at either end. Its slack is the worst of its paths. The "
+        "segments at the pass-through ports are timed against the port budgets, which count from the mean clock "
+        "arrival as the layout tool finds it, so they can differ from the sign-off run's own figures for those "
+        "ports.")
     out.append("")
+
+    def slack(row):
+        return f"{number(row['slack_ps'], 'slack csv'):+.1f}"
+
     rows = []
     for row in segments:
+        hold = hold_by_index[row["segment"]]
         rows.append([row["bus"], segment_name(row), row["bits"], grouped(number(row["length_um"], "segments.csv")),
-                     f"{number(setup_by_index[row['segment']]['slack_ps'], 'slack_setup.csv'):+.1f}",
-                     f"{number(hold_by_index[row['segment']]['slack_ps'], 'slack_hold.csv'):+.1f}"])
-    listed = {row["segment"] for row in segments}
-    for index in sorted(setup_by_index, key=int):
-        if index not in listed:
-            timed = setup_by_index[index]
-            rows.append([timed["bus"], f"{timed['from']} to {timed['to']}", "-", "-",
-                         f"{number(timed['slack_ps'], 'slack_setup.csv'):+.1f}",
-                         f"{number(hold_by_index[index]['slack_ps'], 'slack_hold.csv'):+.1f}"])
-    out.append(table(["bus", "segment", "bits", "routed length (um)", "setup slack (ps)", "hold slack (ps)"], rows))
+                     slack(setup_by_index[row["segment"]]), slack(hold), hold["corner"]])
+    out.append(table(["bus", "segment", "bits", "routed length (um)", "setup slack (ps)", "hold slack (ps)",
+                      "hold corner"], rows))
     out.append("")
-    worst_setup = min(setup, key=lambda row: number(row["slack_ps"], "slack_setup.csv"))
-    worst_hold = min(hold, key=lambda row: number(row["slack_ps"], "slack_hold.csv"))
+    listed = {row["segment"] for row in segments}
+    worst_setup = min((setup_by_index[index] for index in listed), key=lambda row: number(row["slack_ps"], ""))
+    worst_hold = min((hold_by_index[index] for index in listed), key=lambda row: number(row["slack_ps"], ""))
     out.append(
-        f"The worst setup slack of a segment is {number(worst_setup['slack_ps'], ''):+.1f} ps "
-        f"({worst_setup['bus']}, ``{worst_setup['startpoint']}`` to ``{worst_setup['endpoint']}``), and the worst "
-        f"hold slack is {number(worst_hold['slack_ps'], ''):+.1f} ps ({worst_hold['bus']}, "
-        f"``{worst_hold['startpoint']}`` to ``{worst_hold['endpoint']}``).")
+        f"The worst setup slack of a segment is {slack(worst_setup)} ps ({worst_setup['bus']}, "
+        f"``{worst_setup['startpoint']}`` to ``{worst_setup['endpoint']}``), and the worst hold slack is "
+        f"{slack(worst_hold)} ps at {worst_hold['corner']} ({worst_hold['bus']}, ``{worst_hold['startpoint']}`` "
+        f"to ``{worst_hold['endpoint']}``).")
+    out.append("")
+
+    # The clock-gate enables are timed from every register, so they have no
+    # bits or length of their own.
+    gates = [index for index in sorted(setup_by_index, key=int) if index not in listed]
+    if not gates:
+        fail("no node clock-gate enables were timed")
+    out.append(
+        "Every valid that enters a node also reaches the enable of the node's clock gate. These ends are timed "
+        "from any register and belong to no single bus.")
+    out.append("")
+    rows = []
+    for index in gates:
+        timed = setup_by_index[index]
+        hold = hold_by_index[index]
+        rows.append([timed["to"], slack(timed), slack(hold), hold["corner"]])
+    out.append(table(["clock gate of", "setup slack (ps)", "hold slack (ps)", "hold corner"], rows))
     out.append("")
 
     out.append(section("Stations"))
@@ -210,6 +294,12 @@ def main():
     rows = [[row["station"].removesuffix(".u_station"), row["registers"], row["x_um"], row["boundary"],
              row["from_boundary_um"]] for row in stations if "u_pass_" not in row["station"]]
     out.append(table(["station", "registers", "x (um)", "nearest boundary", "offset from it (um)"], rows))
+    out.append("")
+    input_widths = [row["registers"] for row in stations if row["station"].startswith("g_input_station")]
+    if not input_widths:
+        fail("stations.csv has no node input station")
+    out.append(f"The node input stations hold {', '.join(input_widths[:-1])} and {input_widths[-1]} registers, "
+               "which is the width of the node input bus at each node boundary, valid included.")
     out.append("")
     for row in stations:
         if "u_pass_" in row["station"]:
