@@ -645,6 +645,15 @@ Floorplan
 The outline is a rectangle of 2.5:1, long side west to east. The die is 324.0 × 129.6 um,
 and the core is 319.68 × 125.28 um, 2.16 um inside each die edge (run P6).
 
+.. figure:: images/floorplan.png
+   :width: 100%
+   :alt: Floorplan of ruhr_det after placement, run R4
+
+   Floorplan of run R4 after placement, drawn by ``make doc/images/floorplan.png``. The
+   macros are coloured by node and lettered by bank (G Gram, V vector, F forward, L factor),
+   the station fences are coloured by kind, and the rulers give the node regions below the
+   die and the bands of the long buses, with their tracks, east of it.
+
 =====================================  ===============  ===================================
 quantity                               value            derivation
 =====================================  ===============  ===================================
