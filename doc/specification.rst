@@ -408,8 +408,9 @@ vector. Reciprocals are read from registers.
 item at K = 16, B = 144                             cycles per block and node
 ==================================================  ===========================
 CMAC operations, 144 × 60, one a cycle              8,640
-Cholesky trailing updates on the CMAC               about 204
+Cholesky trailing updates on the CMAC               160 to 176
 scaler operations, 144 × 8, on the scaler           1,152
+block time derived (section "Block time")           9,608 ± 396
 block time measured, bench run workload             9,612
 limit                                               11,000
 ==================================================  ===========================
@@ -419,6 +420,61 @@ In the same run the first block after the reset has a latency of about 12,400 cy
 N = 5 the CMAC work stays at 8,640 cycles, because one node still owns four indices, and
 at N = 3 it rises to 12,960 cycles, which misses the limit. Values of K below 16 give
 correct results, but the schedule is not tuned for them.
+
+Block time
+----------
+
+The block time of the sustained run follows from the schedule. Between the last estimate
+beats of blocks n-1 and n the chain runs nine pairs of groups. The forward rounds of groups
+1 to 8 of block n run beside the back rounds of groups 0 to 7, and the forward rounds of
+group 0 of block n+1 run beside the back rounds of group 8. In each of them every node
+carries 16 × 60 = 960 CMAC operations.
+
+A group has four pairs of rounds. When the pair changes, the new forward round enters the
+chain at node 0 and the new back round at node 3. A hop, from the issue of an item in one
+node to its issue in the next node with an empty queue, takes h = 11 cycles (bench run
+pivot). Nodes 1 and 2 have neither new round during the first hop, and after three hops
+both have reached every node. Because items move on credits, the chain runs at the pace of
+its slowest node, so a pair change costs between one and three hops. The derivation takes
+two hops (22 cycles) and places every idle CMAC cycle of the substitution at the pair
+changes. A group then takes 960 + 4 × 22 = 1,048 cycles.
+
+The Cholesky of block n+1 starts when block n-1 has sent its last estimate beat, at the
+start of the interval, and has priority on the CMAC. The owner of column k makes one
+trailing update for every entry L(i,j) with j < k <= i, which is k(16 - k) updates. Nodes 0
+to 3 therefore make 160, 172, 176 and 172 updates, and the chain loses the 176 cycles of
+node 2. The other effects of a running Cholesky are taken as free. The fold pacing drops to
+one fold every 8 cycles to each owner, but forward round k sends each owner 3 - k folds a
+vector, which is on average one fold every 9 cycles or more (48 folds in the 432 cycles of
+pair 0).
+
+The last block of a run has no Cholesky beside it, and the back rounds of its last group run
+alone. Node p makes 4p + 24 back operations a vector, so node 3 sets the pace with 16 × 36 =
+576 cycles and the same four pair changes.
+
+==========================================  ================================  ===========
+interval                                    derivation                        cycles
+==========================================  ================================  ===========
+sustained, a Cholesky beside it             9 × 1,048 + 176                   9,608 ± 396
+last block of the run                       8 × 1,048 + 576 + 4 × 22          9,048 ± 396
+==========================================  ================================  ===========
+
+The tolerance allows one hop either way at each of the 36 pair changes of an interval, which
+is the range that the pair-change argument supports. It covers where the idle cycles fall,
+but not the operation and update counts, which are exact. A change of the schedule that
+moves the block time by less than 396 cycles is not detected by the block time.
+
+The testbench checks every interval of the workload run (K = 16, B = 144, five blocks)
+against these figures and fails the run outside them. On this schedule the run gives:
+
+===============  ===========  ==========================
+interval         derived      bench run workload
+===============  ===========  ==========================
+block 0 to 1     9,608 ± 396  9,612
+block 1 to 2     9,608 ± 396  9,605
+block 2 to 3     9,608 ± 396  9,590
+block 3 to 4     9,048 ± 396  9,060
+===============  ===========  ==========================
 
 Cholesky and pivot loop
 =======================
@@ -433,6 +489,14 @@ broadcasts it. Every node keeps the entries of its rows and the owner those of i
 column. Each node updates its own trailing columns with the broadcast entry, one update
 every 4 cycles, and the update that completes A(j+1,j+1) sends d(j+1) to the head
 directly.
+
+A reciprocal goes onto the broadcast ahead of an entry. A scaled entry that leaves the
+multiplier in the cycle of a reciprocal is held for one cycle (the held-entry path of
+``pivot_unit``). The owner's column window keeps entries clear of reciprocals. After the
+first entry of column j it waits 19 cycles, which is long enough for d(j+1) to reach the
+head before the next entry. With this schedule the held-entry path is never taken at any K
+(Ruhr-DET Design Review, finding D6). An assertion in the pivot unit checks this in every
+bench run. It fails when node 3's first column window is cut from 19 to 3 cycles.
 
 The reciprocal of a pivot must be usable in every node at most 12 cycles after the last
 accumulation of that pivot. In the bench runs it is usable after 11 cycles. An assertion
@@ -622,6 +686,34 @@ only limits the wire delay.
 The bound on ``rst_n`` covers its combinational path to the stream handshakes as well. With
 the output budgets above this leaves 600 ps inside the block for ``gram_ready`` and
 ``mf_ready`` and 550 ps for ``estimate_valid``.
+
+Read paths and pivot loop
+-------------------------
+
+The SRAM read paths and the register stages of the pivot loop are timed at SS in mode
+``func`` by ``make read-path-report``. The figures below come from the parasitics of the
+whole sign-off run on layout R4 (commit ``16e4b13``), with the derates above, and the
+report first reproduces that run's worst setup slack of +47.3 ps. A read path starts at the
+macro's clock pin and ends at the node's operand register, bank multiplexer included. Its
+delay contains the clock-to-output arc of the typical-only SRAM view with the 10% derate,
+so every read-path figure is an estimate.
+
+===================  =====================  ================================
+bank                 worst setup slack      node and endpoint
+===================  =====================  ================================
+Gram, 256 × 64       +612.9 ps (estimate)   node 0, CMAC addend register
+factor, 128 × 64     +592.4 ps (estimate)   node 1, CMAC operand ``a_im``
+vector in, 256 × 32  +575.6 ps (estimate)   node 1, scaler source register
+forward, 256 × 32    +592.0 ps (estimate)   node 2, scaler source register
+===================  =====================  ================================
+
+The pivot loop runs between standard-cell registers and passes through no SRAM view. On
+its longest route, from the last accumulation in node 2 or 3 through the request station,
+the head and the broadcast station back to node 2 or 3, the pivot register is loaded 11
+cycles and the reciprocal register 12 cycles after the last accumulation. Every stage has
+at least +55.3 ps of setup slack, and the worst is between stages 4 and 5 of the
+reciprocal square root unit. Stages 3 to 9 are the unit's own pipeline (+55.3 to
++215.5 ps), and the request and broadcast hops have at least +271.8 ps.
 
 Scan
 ====
