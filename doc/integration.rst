@@ -8,8 +8,209 @@ west, and carries the FFT cluster's antenna-sample bus across from west to east.
 ports, registers and stream rules are defined in the Ruhr-DET Interface Specification,
 and the arithmetic, floorplan and bus plan in the Ruhr-DET Specification.
 
-Ports and edges
-===============
+The block is signed off on the routed layout R4. Unless another run is named, the figures
+in these notes come from that layout, from its whole sign-off run or from the hand-off
+views that ``make views`` writes from its routed database.
+
+Hand-off views
+==============
+
+``make views`` writes the views into ``build/views/`` from the routed database of the
+finished layout (``VIEWS_DIR`` and ``VIEWS_RESULTS`` name another folder or database).
+They are built from the repository and not stored in it. Each corner's timing model and
+parasitics are written in a separate session with only that corner's libraries
+loaded, because with several corners loaded the fast model takes the slow corner's
+clock-to-output delays and hides hold misses at the top.
+
+==================================  =========================================================
+file                                contents
+==================================  =========================================================
+``ruhr_det.gds``                    the layout, with each SRAM macro as a reference to an
+                                    empty cell of the macro's name
+``ruhr_det_empty_cells.txt``        the cells of the GDS that have no layout here, with their
+                                    references from the top cell
+``ruhr_det.lef``                    abstract: outline, signal pins on M4 and M5, obstructions
+                                    over the whole die on M1 to M8, supply pins on M9
+``ruhr_det.v``                      the routed netlist with the scan chains, without fill,
+                                    tap and decap cells
+``ruhr_det.sdc``,                   constraints of the ``func`` and ``shift`` modes, written
+``ruhr_det_shift.sdc``              after the routed clock tree
+``ruhr_det_slow.lib``,              timing models at SS (0.63 V, 100 C) and FF, written in
+``ruhr_det_fast.lib``               ``func``
+``ruhr_det_slow.spef``,             parasitics of the routed layout
+``ruhr_det_fast.spef``
+==================================  =========================================================
+
+The GDS holds no layout for the 16 SRAM macros. The platform gives them as abstracts
+(LEF and a typical Liberty view) only, so each instance is a reference to an empty cell
+of the macro's name, which integration fills when it merges the memories' layout. The
+R4 views list these cells:
+
+===================  ==========
+cell                 references
+===================  ==========
+``fakeram_256x64``   4
+``fakeram7_128x64``  4
+``fakeram7_256x32``  8
+===================  ==========
+
+No other cell of the GDS is empty. The sign-off DRC and LVS ran on this GDS with the
+memories as empty cells.
+
+The kit's extraction rules hold one model, so both SPEF files are extracted with the same
+rules and hold the same parasitics.
+
+The mode constraints are those of the sign-off modes. Their port delays count from the
+mean clock arrival at the registers and name a register clock pin as the reference
+(``-reference_pin``, an OpenSTA extension). They keep the input driving cell
+(``BUFx2_ASAP7_75t_L``) and the 4 fF output load of the specification's port budgets.
+
+The SRAM macros have typical timing views only. In R4 no timed path from an input port or
+to an output port passes through an SRAM pin (``report_checks`` through every SRAM pin at
+SS, with the constraints of the timing models), so the setup, hold and clock-to-output
+arcs of the models do not depend on them. The following figures do:
+
+- the minimum period of ``clk`` in the timing models,
+- the block's internal setup and hold slack on paths into and out of the SRAMs, which
+  sign-off derates by 10% instead of 5%,
+- the block's power and its IR drop, for which the SRAMs are taken at 5 mW for each
+  256×64 macro and 3 mW for each smaller one.
+
+``make views`` checks what it writes and fails on any miss. It compares the pins of the
+abstract and of both timing models with the ports of the netlist, checks every pin
+against the edge and layer of its interface, the obstructions and the supply pins,
+compares the arcs of each model with those listed under "Timing models", checks that the
+models were written in ``func`` without a driving cell and that the fast model is faster,
+and compares the empty cells of the GDS with the macros of the routed database. It also
+compares the pin table of these notes with the abstract. ``make views-check`` runs the
+same checks on a folder of views written elsewhere. The R4 views pass all of them. The
+SPEF files are checked only for being written, and the mode constraints only for their
+case analysis on ``scan_en``. The abstract is not compared with the GDS here.
+
+Pins
+====
+
+The estimate stream and the pass-through input have their pins on the west edge, the
+Gram and matched-filter streams and the pass-through output on the east edge, all on
+M4. AHB-Lite, clocks, resets and scan have their pins on the north edge on M5. No pins
+are placed on the south edge. The pins stand on every second track of their layer
+(0.096 um apart), each 0.192 um deep from the die edge, and their positions are fixed by
+the RTL freeze (Ruhr-DET Specification, section "RTL freeze"). Every switching port has a
+buffer next to its pin.
+
+The table is written by ``make pin-table`` from the abstract of R4. Positions are the
+centres of the pins, in um from the die's south edge on the west and east edges and from
+its west edge on the north edge. The supply rows give the centre lines of the M9 straps,
+in um from the west edge.
+
+.. pin table from the abstract, written by make pin-table
+
+=====  =====  ==========================  ====  ==========  =========  ==========
+edge   layer  ports                       pins  first (um)  last (um)  pitch (um)
+=====  =====  ==========================  ====  ==========  =========  ==========
+west   M4     ``pass_in_data[511:0]``     512   2.220       51.276     0.096
+west   M4     ``pass_in_tag[15:0]``       16    51.372      52.812     0.096
+west   M4     ``pass_in_valid``           1     52.908      52.908
+west   M4     ``estimate_data[127:0]``    128   60.924      73.116     0.096
+west   M4     ``estimate_exponent[7:0]``  8     73.212      73.884     0.096
+west   M4     ``estimate_last``           1     73.980      73.980
+west   M4     ``estimate_ready``          1     74.076      74.076
+west   M4     ``estimate_valid``          1     74.172      74.172
+east   M4     ``pass_out_data[511:0]``    512   2.220       51.276     0.096
+east   M4     ``pass_out_tag[15:0]``      16    51.372      52.812     0.096
+east   M4     ``pass_out_valid``          1     52.908      52.908
+east   M4     ``gram_data[127:0]``        128   56.940      69.132     0.096
+east   M4     ``gram_exponent[7:0]``      8     69.228      69.900     0.096
+east   M4     ``gram_last``               1     69.996      69.996
+east   M4     ``gram_ready``              1     70.092      70.092
+east   M4     ``gram_valid``              1     70.188      70.188
+east   M4     ``mf_data[127:0]``          128   72.204      84.396     0.096
+east   M4     ``mf_exponent[7:0]``        8     84.492      85.164     0.096
+east   M4     ``mf_last``                 1     85.260      85.260
+east   M4     ``mf_ready``                1     85.356      85.356
+east   M4     ``mf_valid``                1     85.452      85.452
+north  M5     ``scan_en``                 1     151.596     151.596
+north  M5     ``scan_in[31:0]``           32    151.692     154.668    0.096
+north  M5     ``scan_out[31:0]``          32    154.764     157.740    0.096
+north  M5     ``hclk``                    1     159.852     159.852
+north  M5     ``hresetn``                 1     159.948     159.948
+north  M5     ``clk``                     1     162.012     162.012
+north  M5     ``rst_n``                   1     163.020     163.020
+north  M5     ``ahb_haddr[31:0]``         32    165.036     168.012    0.096
+north  M5     ``ahb_hburst[2:0]``         3     168.108     168.300    0.096
+north  M5     ``ahb_hprot[3:0]``          4     168.396     168.684    0.096
+north  M5     ``ahb_hrdata[31:0]``        32    168.780     171.756    0.096
+north  M5     ``ahb_hready``              1     171.852     171.852
+north  M5     ``ahb_hreadyout``           1     171.948     171.948
+north  M5     ``ahb_hresp``               1     172.044     172.044
+north  M5     ``ahb_hsel``                1     172.140     172.140
+north  M5     ``ahb_hsize[2:0]``          3     172.236     172.428    0.096
+north  M5     ``ahb_htrans[1:0]``         2     172.524     172.620    0.096
+north  M5     ``ahb_hwdata[31:0]``        32    172.716     175.692    0.096
+north  M5     ``ahb_hwrite``              1     175.788     175.788
+top    M9     ``VDD``                     30    8.460       321.660    10.800
+top    M9     ``VSS``                     30    3.060       316.260    10.800
+=====  =====  ==========================  ====  ==========  =========  ==========
+
+.. end of the pin table
+
+The pass-through pins stand at equal heights on both edges, so that the FFT cluster's bus
+continues straight across. The scan pins on the north edge come within 11 nm of the die
+edge on M5, so a neighbour that abuts the north edge must keep its metal clear of it.
+
+Clocks
+======
+
+``clk`` runs at 1.0 GHz and ``hclk`` at 500 MHz. The ``clk`` pin stands at the middle
+of the north edge, so that the clock trunk reaches the west and east port registers with
+equal delay, and ``hclk`` 2.16 um west of it. The block treats the two clocks as
+asynchronous and crosses between them only through its synchronizers and four-phase
+handshakes. No phase relation is needed, even where the chip derives both clocks from
+one source. The ``clk`` period must be below 4/3 of the ``hclk`` period, because the
+configuration crossing relies on it after a fabric reset. In scan shift both clocks run
+at 100 MHz.
+
+The budgets count from the mean clock arrival at the block's registers, so the chip's
+clock tree must deliver ``clk`` and ``hclk`` to the block's pins earlier by the block's
+insertion delay.
+
+=====================================  ==============  ==============  =======================
+figure                                 SS (ps)         FF (ps)         source
+=====================================  ==============  ==============  =======================
+``clk`` mean arrival at registers      283.6           165.9           ``make clock-report``
+``clk`` arrival, earliest to latest    267.9 to 307.6  155.9 to 184.1  ``make clock-report``
+``hclk`` mean arrival at registers     68.6            39.4            ``make clock-report``
+``clk`` tree path in the model         250.4 to 308.9  147.4 to 184.9  timing models
+``hclk`` tree path in the model        51.7 to 55.5    31.4 to 33.5    timing models
+=====================================  ==============  ==============  =======================
+
+All figures are for run R4. The tree paths are the models' minimum and maximum
+clock tree path at a clock transition of 0, without a derate.
+
+Resets
+======
+
+``rst_n`` is the core reset. It must be the same reset that the Gram block and the
+demapper receive, asserted and released with them, because the three streams can only
+restart together at a block boundary. Assertion is asynchronous, and the release is
+synchronized inside the block. Note that ``gram_ready``, ``mf_ready`` and
+``estimate_valid`` are forced low combinationally while ``rst_n`` is low. The path from
+``rst_n`` to its endpoints inside the block, these handshakes included, is bounded to
+1,000 ps, and it has no hold check.
+
+``hresetn`` is the fabric reset and must be released on an ``hclk`` edge, as AHB-Lite
+requires, because it is used without a synchronizer. It is timed like the AHB-Lite
+inputs. The two resets can be applied in any order. After ``rst_n`` is released, the
+stream ports open only once the register file has sent its configuration, which needs
+``hclk`` running and ``hresetn`` high. The delay depends on the phase of the two clocks
+and is not bounded by the specification. A COMMIT written during a core reset is held and
+applies after it.
+
+Port budgets
+============
+
+A budget is the external delay at a port, counted from the mean clock arrival at the
+block's registers. The minimum external delay is 0 at every port.
 
 ==========  =========================================  ==========  =====================
 edge        interface                                  clock       budget outside
@@ -19,47 +220,56 @@ east        pass-through output                        ``clk``     500 ps
 west        estimate stream                            ``clk``     450 ps
 west        pass-through input                         ``clk``     500 ps
 north       AHB-Lite slave, ``hresetn``                ``hclk``    800 ps
-north       ``clk``, ``hclk``, ``rst_n``, scan
+north       scan chains 0 to 30, ``scan_en``           ``clk``     400 ps in ``func``,
+                                                                   4,000 ps in ``shift``
+north       scan chain 31, ``scan_en``                 ``hclk``    400 ps in ``func``,
+                                                                   4,000 ps in ``shift``
 ==========  =========================================  ==========  =====================
-
-The pins on the west and east edges are on M4, and those on the north edge on M5. No
-pins are placed on the south edge. The positions are fixed by the RTL freeze (Ruhr-DET
-Specification, section "RTL freeze"). Every switching port has a buffer next to its pin.
-
-Budgets count from the mean clock arrival at the block's registers. The chip's clock
-tree must therefore deliver ``clk`` and ``hclk`` to the block's pins earlier by the
-block's insertion delay. In runs R3 and R4 the mean arrival at the registers is 283.6 ps for
-``clk`` and 68.6 ps for ``hclk`` at the slow corner, and 165.9 ps and 39.4 ps at the fast
-corner (``make clock-report``).
 
 ``ahb_hwdata`` and ``hresetn`` reach ``ahb_hreadyout`` and ``ahb_hresp`` in the same
 cycle through about 240 ps of logic, so the fabric must keep to the AHB-Lite budgets of
-800 ps on both sides.
+800 ps on both sides. The chip must not deliver ``scan_in`` earlier than the minimum
+external delay of 0 from the mean ``clk`` arrival.
 
-Clocks
-======
+Timing models
+=============
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 500 MHz. The block treats them as asynchronous
-and crosses between them only through its synchronizers and four-phase handshakes.
-No phase relation is needed, even where the chip derives both clocks from one source.
-The ``clk`` period must be below 4/3 of the ``hclk`` period, because the configuration
-crossing relies on it after a fabric reset. In scan shift both clocks run at 100 MHz.
+The timing models are written from the ``func`` constraints without the input driving
+cell, so that the chip's own drivers count once. Each model has one cell,
+``ruhr_det``, with these arcs:
 
-Resets
-======
+- setup and hold checks at every timed input, against its own clock,
+- a clock-to-output arc at every timed output, from its own clock,
+- a setup check from ``clk`` at ``rst_n``, which stands for the 1,000 ps bound, and no
+  hold check there,
+- combinational arcs from ``rst_n`` to ``gram_ready``, ``mf_ready`` and
+  ``estimate_valid``, and from ``ahb_hwdata`` and ``hresetn`` to ``ahb_hreadyout`` and
+  ``ahb_hresp``, which the chip must budget,
+- the minimum and maximum clock tree path, minimum period and minimum pulse width at
+  ``clk`` and ``hclk``.
 
-``rst_n`` is the core reset. It must be the same reset that the Gram block and the
-demapper receive, asserted and released with them, because the three streams can only
-restart together at a block boundary. Assertion is asynchronous, and the release is
-synchronized inside the block. Note that ``gram_ready``, ``mf_ready`` and
-``estimate_valid`` are forced low combinationally while ``rst_n`` is low.
+Ports of the AHB-Lite slave, ``hresetn`` and scan chain 31 are timed against ``hclk``,
+and all others against ``clk``. 40 ports have no arc:
 
-``hresetn`` is the fabric reset and must be released on an ``hclk`` edge, as AHB-Lite
-requires, because it is used without a synchronizer. The two resets can be applied in any
-order. After ``rst_n`` is released, the stream ports open only once the register file has
-sent its configuration, which needs ``hclk`` running and ``hresetn`` high. The delay
-depends on the phase of the two clocks and is not bounded by the specification. A COMMIT written during a
-core reset is held and applies after it.
+==================================================  ====================================
+ports                                               reason
+==================================================  ====================================
+``scan_en``                                         held at 0 in ``func``
+``ahb_haddr[31:12]``, ``ahb_htrans[0]``,            ignored by the register file
+``ahb_hburst``, ``ahb_hprot``
+``ahb_hrdata`` bits 16, 17, 19 to 21, 23, 24, 26,   no register sets them, so they read
+27, 29 and 31                                       as 0
+==================================================  ====================================
+
+Setup and hold checks include the block's own 5% derate on its internal paths. The
+clock-to-output, combinational and clock tree path delays carry no derate, so the chip
+applies its own OCV to them. No arc includes a clock uncertainty.
+The early figures stand in timing groups of their own (with an ``sdf_cond``), which the
+chip's timer must read. The clock crossings' exceptions are left out of the models, and
+the ports of each domain are checked against their own clock only.
+
+The clock to ``estimate_valid`` with 4 fF is 440.5 to 466.8 ps at SS and 248.5 to
+262.7 ps at FF in the R4 models.
 
 Streams
 =======
@@ -90,6 +300,20 @@ while it is in reset, and the Gram block must ignore ``pass_out_valid``
 for the first two cycles after ``clk`` starts. In scan shift the stations are part of
 the scan chains, and the outputs carry scan data.
 
+Between its two stations the bus runs on M6 over the south rows, with jogs on M7. The
+stations stand in columns 8.1 um wide at the west and east edges of the core, reaching
+from the core's south edge to about 54 um from the die's south edge, just above the
+highest pass-through pin. Over that height M6 offers 758 tracks free of the supply stacks,
+and the 529 nets take 70% of them (FLW-0951 in the placement log of R4). In the Routed
+Bus Plan of R4 the middle 80% of the bus's M6 wire lies between 4 and 49 um from the
+die's south edge. North of it the return path uses M6 and M7 as well.
+
+The abstract covers M1 to M8 over the whole die, so the chip must route nothing across
+the block and must place no fill in it. Above all, the M6 and M7 tracks over the south
+band, from the core's south edge to about 54 um, must be left to the pass-through,
+because it already fills 70% of the free M6 tracks there. The FFT cluster's bus must
+reach the west pins and leave the east pins on M4 at the heights in the pin table.
+
 Changing K and B
 ================
 
@@ -97,20 +321,69 @@ The register file comes out of a fabric reset with K = 16 and B = 144 and sends 
 the core by itself. Software changes the sizes as follows.
 
 1. Write LAYERS (offset 0x00) with K and BLOCK_SIZE (offset 0x04) with B. An ERROR
-   response means that the value is out of range and the old one is kept.
+   response means that the value is out of range (K from 1 to 16, B from 1 to 144) and
+   the old one is kept.
 2. Write 1 to COMMIT (offset 0x08).
-3. Poll STATUS (offset 0x0C) until bit 1 (COMMIT_PENDING) reads 0.
+3. Poll STATUS (offset 0x0C) until bit 1 (COMMIT_PENDING) reads 0. ACTIVE (offset 0x14)
+   then shows the new pair.
 
-The new pair applies to every Gram matrix whose first beat is sent after step 3. The
-Gram block must not start a matrix that needs the new sizes before then. Sticky errors
-are read from ERRORS (offset 0x10) and cleared by writing 1 to their bits.
+Every Gram matrix whose first beat is accepted after COMMIT_PENDING has cleared uses the
+new pair. A matrix that starts while it is set gets either the old or the new pair, never
+K from one and B from the other, so the Gram block must not start a matrix that needs the
+new sizes before step 3 has ended. A COMMIT written while COMMIT_PENDING is set gets ERROR
+and sends nothing. Sticky errors are read from ERRORS (offset 0x10) and cleared by
+writing 1 to their bits.
 
 Scan
 ====
 
-The block has 32 scan chains of at most 800 flip-flops, and the longest holds 656 in run
-R3. Chains 0 to 30 are on ``clk`` and chain 31 on ``hclk``. ``scan_en`` must be held at 0
-in functional mode. In shift it also opens every clock gate of the block.
+The block has 32 scan chains of at most 800 flip-flops, which hold all 20,392 scan
+flip-flops. Only the two flip-flops of the reset synchronizer stay out of them. Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` must be held at 0 in functional
+mode. In shift it also opens every clock gate of the block.
+
+=========  ==========  ============  ================================
+chains     clock       flip-flops    ``scan_out`` against ``scan_in``
+=========  ==========  ============  ================================
+0 to 4     ``clk``     656 each      true
+5 to 30    ``clk``     655 each      inverted
+31         ``hclk``    82            true
+=========  ==========  ============  ================================
+
+The lengths and polarities come from the chain file of R4, which the layout flow writes
+beside its results (``scan_chains.tsv``) with every link in order. Every link of ASAP7's
+scan flip-flop inverts, so a chain of odd length gives its data out inverted.
+``make scan-shift`` traced every link of the routed netlist and shifted all chains in
+simulation.
+
+Power and IR drop
+=================
+
+The supply pins are the block's M9 straps, 1.8 um wide every 10.8 um with VDD and VSS
+alternating, 30 of each (see the pin table). The chip connects to them from above. The
+block's drop is analysed with the supply fed at 24 bumps on a 43.2 um checkerboard, eight
+columns by three rows centred on the die, each feeding the strap of its own rail at four
+points. The points are the ``power.sources`` of the sign-off configuration, and the chip
+must feed the block at those positions or closer.
+
+The static IR drop limit is 3% on each rail (18.9 mV at 0.63 V) for the chip and the
+block together, because the drop in the chip's grid up to the feed points and the drop
+inside the block add. The block takes the share that it measured, and the chip keeps
+the rest for its own grid, package and bumps up to the feed points:
+
+======  =====================  =====================  ===================
+rail    block, R4 sign-off     chip, at most          limit
+======  =====================  =====================  ===================
+VDD     1.87% (11.8 mV)        1.13% (7.1 mV)         3% (18.9 mV)
+VSS     2.75% (17.3 mV)        0.25% (1.6 mV)         3% (18.9 mV)
+======  =====================  =====================  ===================
+
+The block's figures come from the whole sign-off run on R4, at SS with 114.4 mW for the
+block on the workload run and ideal supplies at the feed points. Both worst points lie in
+the west pass-through station near the south-west corner. The chip's share on VSS is
+small. If the chip cannot hold it, the block's share must be lowered first, for example
+by feeding its VSS straps at more points near the south-west corner, and its drop
+measured again.
 
 State of the block
 ==================
@@ -137,63 +410,4 @@ power                           114.4 mW at SS on the workload run
 
 A hold ECO on the routed database gave every endpoint that held by less than 10 ps at
 FF in the flow's own timing a delay cell, 48 in all, every one on a scan link, so that
-the block keeps some margin for flat timing at the top. The chip must still not deliver
-``scan_in`` earlier than the minimum external delay of 0 from the mean ``clk`` arrival.
-
-The scan pins on the north edge come within 11 nm of the die edge on M5, so a
-neighbour that abuts the north edge must keep its metal clear of it.
-
-Hand-off views
-==============
-
-``make views`` writes the views below into ``build/views/`` from the finished layout. They
-are built from the repository and not stored in it. Each corner's timing model and
-parasitics are written in a session of their own, with only that corner's libraries
-loaded.
-
-======================================  ================================================
-file                                    contents
-======================================  ================================================
-``ruhr_det.gds``                        the layout, SRAM outlines only (the kit's SRAMs
-                                        have no layout)
-``ruhr_det.lef``                        abstract: outline, pins, blockages on M1 to M9
-                                        over the whole die, supply pins on M9
-``ruhr_det.v``                          the routed netlist with the scan chains, without
-                                        fill, tap and decap cells
-``ruhr_det.sdc``,                       constraints of ``func`` and ``shift``, written
-``ruhr_det_shift.sdc``                  after the routed clock tree
-``ruhr_det_slow.lib``,                  timing models at SS and FF in ``func``
-``ruhr_det_fast.lib``
-``ruhr_det_slow.spef``,                 parasitics of the routed layout
-``ruhr_det_fast.spef``
-======================================  ================================================
-
-The bus plan is the Routed Bus Plan, written by ``make bus-plan`` from the same layout and
-the parasitics of the sign-off run.
-
-The timing models are written from the ``func`` constraints without the input driving
-cell, so that the chip's own drivers count once. They carry no OCV derate, which the
-chip applies itself. The early figures stand in timing groups of their own, which the
-chip's timer must read. The clock crossings' exceptions are left out of the models, and
-the ports of each domain are checked against their own clock only. The models have no
-``scan_en`` arcs, because ``scan_en`` is held at 0 in ``func``. In run R3 the clock to
-``estimate_valid`` with 4 fF is 440.5 to 466.8 ps at SS and 248.5 to 262.7 ps at FF. The
-models contain combinational arcs from ``ahb_hwdata`` and ``hresetn`` to
-``ahb_hreadyout`` and ``ahb_hresp``, and from ``rst_n`` to ``gram_ready``, ``mf_ready``
-and ``estimate_valid``, which the chip must budget.
-
-The kit's extraction rules hold one model, so both SPEF files come from the same
-extraction. The SRAM macros have typical timing views only, so the Liberty figures that
-rest on them are estimates.
-
-Power and IR drop
-=================
-
-The supply pins are the block's M9 straps, 1.8 um wide every 10.8 um with VDD and VSS
-alternating. The chip connects to them from above, and no chip signal may cross the block
-on any layer. The block's drop is analysed with the supply fed at 24 bumps on a 43.2 um
-checkerboard, eight columns by three rows centred on the die. The bump positions are the
-``power.sources`` of the sign-off configuration, and the chip must feed the block at
-those positions or closer. The limit of 3% on each rail, with 5 mW for each 256×64 macro
-and 3 mW for each smaller one, is the block's share. The drop in the chip's grid up to
-the bumps adds to it, and the chip's budget must hold both together.
+the block keeps some margin for flat timing at the top.

@@ -5,7 +5,70 @@ switch $::env(VIEWS_KIND) {
   abstract {
     read_db $::env(VIEWS_DATABASE)
 
-    write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
+    # layers of the supply pins
+    set block [ord::get_db_block]
+    set supply_layers {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} continue
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set name [[$box getTechLayer] getName]
+          if {$name ni $supply_layers} {
+            lappend supply_layers $name
+          }
+        }
+      }
+    }
+    if {[llength $supply_layers] == 0} {
+      error "no supply pins in $::env(VIEWS_DATABASE)"
+    }
+
+    # The bloated abstract covers every occupied layer, the implants and the
+    # supply pins' own layer included. Only the other routing layers keep their
+    # obstruction, so that the chip can reach the supply pins. M8 keeps its own
+    # because the block's mesh runs there.
+    set kept_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getName] ni $supply_layers} {
+        lappend kept_layers [$layer getName]
+      }
+    }
+    set bloated [file join $views $design.bloated.lef]
+    write_abstract_lef -bloat_occupied_layers $bloated
+    set input [open $bloated]
+    set output [open [file join $views $design.lef] w]
+    set section ""
+    set keep 1
+    while {[gets $input line] >= 0} {
+      set words [regexp -inline -all {\S+} $line]
+      if {[lindex $words 0] eq "OBS"} {
+        set section obs
+      } elseif {$section eq "obs" && [lindex $words 0] eq "END"} {
+        set section ""
+        set keep 1
+      } elseif {$section eq "obs" && [lindex $words 0] eq "LAYER"} {
+        set keep [expr {[lindex $words 1] in $kept_layers}]
+      }
+      if {$keep} {
+        puts $output $line
+      }
+    }
+    close $input
+    close $output
+    file delete $bloated
+
+    # macros by master, for the check of the GDS
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        dict incr macros [[$inst getMaster] getName]
+      }
+    }
+    set output [open [file join $views macros.txt] w]
+    foreach name [lsort [dict keys $macros]] {
+      puts $output "$name [dict get $macros $name]"
+    }
+    close $output
 
     # netlist without fill, tap and decap cells
     set physical_only {}
@@ -43,6 +106,9 @@ switch $::env(VIEWS_KIND) {
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
+
+    # the constraints as read, for the check that no port has a driving cell
+    write_sdc -no_timestamp [file join $views ${design}_${corner}_model.sdc]
 
     write_timing_model -library_name ${design}_$corner -cell_name $design [file join $views ${design}_$corner.lib]
 
