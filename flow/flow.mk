@@ -43,10 +43,14 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) FORCE
 FORCE:
 
 # The constraints source their neighbours from their own folder, so they are
-# read in place.
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*.sdc)
+# read in place. A digest of the files that the flow reads makes the stages
+# follow their content, and the mode and view files stay out of it.
+FLOW_SDC_FILES := $(addprefix constraints/,flow.sdc clocks.sdc core.sdc fabric.sdc scan.sdc crossings.sdc)
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: FORCE
 	@mkdir -p $(@D)
-	echo "source $(FLOW_SDC)" > $@
+	@{ echo "source $(FLOW_SDC)"; echo "# $$(cat $(FLOW_SDC_FILES) | md5sum | cut -d ' ' -f 1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_SCRIPTS)
 	$(FLOW_MAKE) do-1_synth do-floorplan
