@@ -25,7 +25,9 @@ SYNTH_PARAMETERS ?=
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+SYNTH_SDC_FILES := $(addprefix constraints/,flow.sdc clocks.sdc core.sdc fabric.sdc scan.sdc crossings.sdc)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	SYNTH_DIR=$(@D) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_MACROS="$(SYNTH_MACROS)" \
