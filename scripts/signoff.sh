@@ -46,6 +46,7 @@ step scan-shift make scan-shift CHECK_NETLIST=$final_netlist
 step pass-through-proof make pass-through-proof CHECK_NETLIST=$final_netlist
 step vt-share make vt-share
 step clock-report make clock-report
+step read-path-report make read-path-report
 step bus-plan make bus-plan BUS_PLAN_RUN="${RUN_NAME:-signoff}"
 step views make views
 step checks-selftest make checks-selftest
