@@ -147,6 +147,10 @@ module pivot_unit (
     end
   end
 
+  // the Cholesky schedule keeps every scaled entry clear of the reciprocals, so the held-entry path stays idle
+  assert property (@(posedge clk) disable iff (reset) !held_valid)
+    else $error("scaled entry %h held behind the reciprocal of pivot %h on the broadcast", held_id, pivot_id);
+
   assign command_taken = command_valid & ~root_valid & ~entry_out_valid;
 
   // broadcast register
