@@ -12,8 +12,9 @@ layout flow.
 The last column names the test or run that covers each finding and its result. The
 bench has eleven runs, all of which pass in both simulators, and the pivot-loop assertion
 is checked in every Cholesky of every run. The strength of the bench is measured by the
-sign-off mutant check, which passes with 28 of 30 mutants caught over all modules and 18
-of 20 in control logic in the sign-off run on R4. Its four survivors are D6 and D7. The
+sign-off mutant check, which passes with 28 of 30 mutants caught over all modules and 19
+of 20 in control logic in the mutant run of the sign-off command on the bench of this
+change. Its three survivors are D6 and D7. The
 whole sign-off runs on the routed layouts R3 and R4 gave SIGNOFF PASS.
 
 .. list-table::
@@ -249,22 +250,29 @@ whole sign-off runs on the routed layouts R3 and R4 gave SIGNOFF PASS.
        column window this never happens at any K, so the path cannot be reached, and a
        mutant on it survives every test.
      - low
-     - None yet. The design is not changed to remove a mutant; the path stays as a
-       guard and is listed as unreachable logic.
-     - Mutant check: survivor 13, argued unreachable from the RTL's fixed Cholesky
-       schedule.
+     - An assertion in ``pivot_unit`` checks in every bench run that the held-entry path
+       is never taken. A checker bound from the testbench failed the sign-off design
+       check, which counts it as the bench reaching inside the design, so the assertion
+       stands in the RTL. The synthesized netlist is byte-identical to that of R4. The
+       path stays as a guard.
+     - All bench runs passed with the assertion in both simulators. It fails on a copy of
+       the RTL with node 3's first column window at 3 cycles, and on one that holds every
+       scaled entry. Mutant check: survivor 13 remains, with the assertion as the evidence
+       that the path is never taken.
    * - D7
      - Two mutants change only the timing of node 3 (a shorter first column window, and
        a CMAC that always prefers the forward stream). Results stay bit-exact and the
-       block time stays under 11,000 cycles (9,631 and 10,219), so no test of the
-       specified behaviour can fail on them.
+       block time stays under 11,000 cycles (9,631 and 10,219).
      - low
-     - None. The specification leaves latency open, and the block-time limit still
-       holds under both.
-     - Mutant check: in the sign-off run on R4 survivors 33 and 96, the same change
-       to the column window drawn in both sets, and 112, the CMAC mutant (R3 counted
-       97 for the column window and not the CMAC mutant). Block times measured in
-       simulation.
+     - The block time of the sustained run is derived from the schedule: 9,608 ± 396
+       cycles with a Cholesky beside the block and 9,048 ± 396 for the last block
+       (Ruhr-DET Specification, section "Block time"). The testbench checks every
+       interval of the workload run against these figures.
+     - Bench run workload passed (9,612, 9,605, 9,590 and 9,060 cycles). In the mutant
+       run of the sign-off command on the bench of this change, run workload catches 112,
+       the CMAC mutant (10,219 cycles). Survivors 33 and 96, the same change to the column
+       window drawn in both sets, remain: 9,631 cycles lie inside the tolerance, and the
+       D6 assertion that fails on this change is left out of the mutant simulations.
    * - D8
      - After the clock tree of R1, hold repair stopped at -59.7 ps with no room for
        more hold cells. The pass-through registers stand in exclusive fences, which

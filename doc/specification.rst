@@ -444,8 +444,8 @@ start of the interval, and has priority on the CMAC. The owner of column k makes
 trailing update for every entry L(i,j) with j < k <= i, which is k(16 - k) updates. Nodes 0
 to 3 therefore make 160, 172, 176 and 172 updates, and the chain loses the 176 cycles of
 node 2. The other effects of a running Cholesky are taken as free. The fold pacing drops to
-one fold every 8 cycles to each owner, but forward round k sends each owner 3 - k folds a
-vector, which is on average one fold every 9 cycles or more (48 folds in the 432 cycles of
+one fold every 8 cycles to each owner, but a round of pair k sends each owner 3 - k folds a
+vector, which averages at most one fold every 9 cycles (48 folds in the 432 cycles of
 pair 0).
 
 The last block of a run has no Cholesky beside it, and the back rounds of its last group run
@@ -462,10 +462,10 @@ last block of the run                       8 × 1,048 + 576 + 4 × 22          
 The tolerance allows one hop either way at each of the 36 pair changes of an interval, which
 is the range that the pair-change argument supports. It covers where the idle cycles fall,
 but not the operation and update counts, which are exact. A change of the schedule that
-moves the block time by less than 396 cycles is not detected by the block time.
+moves the block time by less than the tolerance passes this check.
 
 The testbench checks every interval of the workload run (K = 16, B = 144, five blocks)
-against these figures and fails the run outside them. On this schedule the run gives:
+against these figures and fails the run outside them. The run gives:
 
 ===============  ===========  ==========================
 interval         derived      bench run workload
