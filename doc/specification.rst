@@ -981,13 +981,16 @@ decaps), and fails above the limit.
 RTL freeze
 ==========
 
-The RTL is frozen as of commit ``0b13c9e``, the last commit that changed ``rtl/``. The
-freeze also fixes the outline and the pins:
+The RTL is frozen as of commit ``0b13c9e``. One later commit, ``9d1cb51``, adds an
+assertion to ``pivot_unit`` and no logic. The assertion stands in the RTL because the
+same check, bound from the testbench, failed the sign-off design check (run M1). The
+netlist synthesized from the changed RTL is byte-identical to that of the freeze. The freeze also fixes the outline and the pins:
 
 ==================  ===========================================================
 item                frozen value
 ==================  ===========================================================
-RTL                 ``rtl/`` and ``rtl/models/`` as of ``0b13c9e``
+RTL                 ``rtl/`` and ``rtl/models/`` as of ``0b13c9e``, with the
+                    assertion of ``9d1cb51``
 outline             die 324.0 × 129.6 um, core 2.16 um inside each die edge
 pin placement       ``flow/pins.tcl`` as of ``ad71fb5``: sides and layers as in
                     the section "Stations and pins"
