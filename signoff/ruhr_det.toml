@@ -1,6 +1,10 @@
 include = "signoff/ruhr_det.limits.toml"
 design = "design.json"
 
+# The timing audit of this block took 68 minutes in the whole run on R4, at the edge of one
+# time-out, and the first release run, which shared the machine with DRC runs, was stopped by it.
+patience = 2
+
 # CI judges the placement and the outline on the placed design
 [vars]
 layout = "build/flow/ruhr_det/final.def"
