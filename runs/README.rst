@@ -22,6 +22,12 @@ T1   ff3223b        clock tree (trial)    +32.9       0         +10.0 [6]_  -   
 R2   8c096eb [7]_   detailed route, GDS   +39.2 [8]_  0         +10.0 [8]_  62 [5]_   3       22,981 um2         `R2, R3 <r2_r3_hold_ports_grid.rst>`_
 R3   8c096eb        sign-off, GDS         +47.3 [9]_  0         +2.1 [9]_   3 [5]_    0       22,876 um2         `R2, R3 <r2_r3_hold_ports_grid.rst>`_
 R4   8c096eb [10]_  hold ECO, sign-off    +47.3 [9]_  0         +9.1 [9]_   3 [5]_    0       22,878 um2         `R4 <r4_hold_eco.rst>`_
+N3   0b13c9e        synthesis, 3 nodes    +11 [1]_    -         -           -         -       62,438 cells       `S1 <s1_first_synthesis.rst>`_
+N5   0b13c9e        synthesis, 5 nodes    -3 [1]_     -         -           -         -       97,764 cells       `S1 <s1_first_synthesis.rst>`_
+M1   9d1cb51 [11]_  bench, mutant check   -           -         -           -         -       -                  `M1 <m1_mutant_tests.rst>`_
+D1   8c096eb [10]_  DRC, 11 draws [12]_   -           -         -           -         0       -                  `D1 <drc_coverage.rst>`_
+V1   2076425        sign-off, stopped     +47.3       0         +9.1        3 [5]_    0       22,878 um2         `V1, V2 <v1_v2_release.rst>`_
+V2   8851cf6 [13]_  release sign-off      +47.3 [9]_  0         +9.1 [9]_   3 [5]_    0       22,878 um2         `V1, V2 <v1_v2_release.rst>`_
 ===  =============  ====================  ==========  ========  ==========  ========  ======  =================  =====================================
 
 .. [1] The synthesis tool's own estimate of the layout (wires, clock tree, port buffers). With ideal
@@ -42,3 +48,9 @@ R4   8c096eb [10]_  hold ECO, sign-off    +47.3 [9]_  0         +9.1 [9]_   3 [5
    in R3, +24.3 ps in R4). Both runs gave SIGNOFF PASS. ``signoff.csv`` holds the main figures of R4.
 .. [10] The RTL and flow of R3, bit for bit the same up to detailed routing, with the hold ECO of
    commit 93382a5 after it. The whole rebuild and sign-off ran with ``make signoff`` at 16e4b13.
+.. [11] The frozen RTL with an assertion in ``pivot_unit`` and no logic. The netlist is
+   byte-identical to that of R4, so the layout of R4 stands.
+.. [12] No marker outside the stock classes in 336 of the die's 429 windows, drawn by the
+   sign-off DRC with the default draw and seeds 1 to 8 and 50 to 52.
+.. [13] The checkout of V1, moved to a commit that only doubles the sign-off command's time-outs.
+   The layout is that of R4, rebuilt from the sources, and the release bars gave SIGNOFF PASS.
