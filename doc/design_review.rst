@@ -15,7 +15,8 @@ is checked in every Cholesky of every run. The strength of the bench is measured
 sign-off mutant check, which passes with 28 of 30 mutants caught over all modules and 19
 of 20 in control logic in the mutant run of the sign-off command on the bench of this
 change. Its three survivors are D6 and D7. The
-whole sign-off runs on the routed layouts R3 and R4 gave SIGNOFF PASS.
+whole sign-off runs on the routed layouts R3 and R4 gave SIGNOFF PASS, and so did the release run
+V2 on R4 with the release bars, with survivors 13, 33 and 96.
 
 .. list-table::
    :header-rows: 1

@@ -8,9 +8,10 @@ west, and carries the FFT cluster's antenna-sample bus across from west to east.
 ports, registers and stream rules are defined in the Ruhr-DET Interface Specification,
 and the arithmetic, floorplan and bus plan in the Ruhr-DET Specification.
 
-The block is signed off on the routed layout R4. Unless another run is named, the figures
-in these notes come from that layout, from its whole sign-off run or from the hand-off
-views that ``make views`` writes from its routed database.
+The block is released as 1.0 on the routed layout R4, whose release run V2 gave SIGNOFF
+PASS with the release bars. Unless another run is named, the figures in these notes come
+from that layout, from its whole sign-off runs (R4 and V2, which measured the same figures)
+or from the hand-off views that ``make views`` writes from its routed database.
 
 Hand-off views
 ==============
@@ -388,8 +389,8 @@ measured again.
 State of the block
 ==================
 
-The block is signed off. The figures below come from the sign-off run on the routed
-layout R4, at SS with 5% OCV unless another corner is named.
+The block is signed off as release 1.0. The figures below come from the release run V2 on
+the routed layout R4, at SS with 5% OCV unless another corner is named.
 
 ==============================  ==================================================
 item                            value
