@@ -5,9 +5,14 @@ Ruhr-DET Design Review
 Findings R1 to R17 come from the review of the plan, which was made from the requirements
 and the plan alone by working concrete cases through it. Cases S1 to S5 come from a second
 review of the plan, on block descriptors, framing and the configuration crossing. Findings
-D1 to D11 were made during the design, by its runs and checks. Each fix is part of the
+D1 to D12 were made during the design, by its runs and checks. Each fix is part of the
 Ruhr-DET Specification, the Ruhr-DET Interface Specification, the RTL, the testbench or the
-layout flow.
+layout flow. Section "Area and power recovery" holds the review of release 1.1, which
+recovers area and power at the outline and pins of release 1.0 (U1 to U5), together with
+three findings of the review of release 1.0 (W1 to W3).
+
+Plan and design
+===============
 
 The last column names the test or run that covers each finding and its result. The
 bench has eleven runs, all of which pass in both simulators, and the pivot-loop assertion
@@ -317,3 +322,103 @@ V2 on R4 with the release bars, with survivors 13, 33 and 96.
        100 ps to spare (``make eco``).
      - Run R4: 48 delay cells, hold +9.1 ps at FF in the whole sign-off run, setup
        unchanged at +47.3 ps.
+
+Area and power recovery
+=======================
+
+Release 1.1 keeps the schedule, the pins and the outline of release 1.0 and takes area and
+power out of the standard cells. Findings U1 to U5 come from the review of its plan, and W1
+to W3 from the review of release 1.0, whose fixes are made on the layout of release 1.1. No
+run of release 1.1 exists yet, so the last column names the planned check, and its result is
+still open. Figures of release 1.0 come from the release run V2 on layout R4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - CI runs the sign-off command on the placed design with ``--only
+       lock,design,bench,coverage,size,placement,goals``. A goal on power or on the cell area
+       of the finished layout has no figure there and fails, and every landing would fail
+       with it. The cell area also grows by about 8% between placement and the finished
+       layout (14,446 um² after detailed placement of commit 1363d67, 15,644 um² in run V2),
+       so a candidate judged at placement against the finished target looks better than it
+       is.
+     - high
+     - The sign-off configuration keeps the goals of the finished layout apart, and CI judges
+       only the goals that the placed design can show. Candidates are compared at placement
+       with the placed figures of release 1.0, and their power is judged on routed candidates
+       only.
+     - CI on every landing, and the run record of each candidate. Not run yet.
+   * - U2
+     - The SRAM read paths have +575.6 ps of slack at SS (an estimate), but their end is
+       the operand register that the read cycle requires. Removing any pipeline stage moves
+       the hop of 11 cycles, the fixed bank slots or the pivot loop. The estimates then stop
+       being bit-exact, or the block time leaves the range that the testbench derives.
+     - high
+     - Every cycle latency of the schedule stays as in release 1.0.
+     - The locked testbench on every candidate, with bit-exact estimates, the pivot-loop
+       assertion and the derived block time of every interval. Not run yet.
+   * - U3
+     - A target on total power ignored the fixed power of the SRAMs. Of the 114.4 mW of the
+       workload run, 75.5 mW is in the SRAMs, most of it fixed for each macro by the
+       limits, and a cut of 5% of the total would take about 15% off the standard cells'
+       38.9 mW. Average power also falls when the run gets longer, while no energy is saved.
+     - high
+     - The target is the energy of the workload run (``workload_energy_nj`` of the sign-off
+       power check), with 10% taken off the standard cells' share of 1,960 nJ. That is at
+       most 5,572 nJ against 5,768 nJ in release 1.0.
+     - The energy goal in the sign-off run on the finished layout. Not run yet.
+   * - U4
+     - A change of the RTL draws new mutants. The locked testbench cannot gain a run, and
+       further benches do not count at a release, so a new survivor would fail the release
+       bars.
+     - medium
+     - The mutant check runs on every candidate RTL, and both bars of release 1.0 (28 of 30
+       over all modules, 19 of 20 in control logic) must hold with the locked testbench
+       alone. A survivor still gets a better test in a new file and is listed.
+     - ``--only mutants`` on every candidate and in the release run. Not run yet.
+   * - U5
+     - A target still missed after three attempts stays pending, but the release bars allow
+       nothing open, and the plan gave no outcome for that case.
+     - medium
+     - Release 1.1 is then not declared. The main branch carries the recovered layout,
+       signed off with only that item open, and the README states that release 1.0 remains
+       the released design.
+     - The README and its list of open items, if a target is missed. Not needed yet.
+   * - W1
+     - The Routed Bus Plan gives 71 for the chain links, where the specification's bus table
+       gives 68 signals and 2 credits each way (item of 66 bits, valid and own flag). The
+       plan counts registers at the narrower end of a segment, which on an item segment is
+       the CMAC result register of the sending node. It holds the 66 bits of the item, the
+       own flag, and four registers from which the node decodes the valid (the result valid
+       and the tag's two route bits and its direction bit). The receiving end has 654
+       registers on a forward link and 656 on a back link, in the queues of the next node.
+     - low
+     - The specification stands. The Routed Bus Plan calls its count registers, says at
+       which end it is taken, and gives both ends of the chain links beside its table.
+     - The Routed Bus Plan of the next routed run. Not run yet. The counts above are the
+       segment figures of the bus plan of R4, 71 sending registers on each of the six item
+       segments.
+   * - W2
+     - The sign-off DRC covered 336 of the die's 429 windows (78.3%) over twelve draws in
+       run D1, short of the 95% aimed at, because the draw favours the middle rows. Some of
+       the draws shared the machine with other runs.
+     - medium
+     - The further draws are repeated on the layout of release 1.1 with at least the same
+       seeds (the default draw, seeds 1 to 8 and 50 to 52) while no other run uses the
+       machine, and the windows covered are recorded.
+     - The DRC coverage record of the new layout. Open until that run exists.
+   * - W3
+     - Synthesis takes ``NODE_COUNT`` from 3 to 5 (run S1), but the stream ports are written
+       for four lanes. At three nodes the fourth estimate lane has no driver, and at five the
+       input unit reads past the four-lane beat, so only four nodes elaborate cleanly.
+     - low
+     - None. Only four nodes are built (Ruhr-DET Specification, section "Data
+       distribution"), and this release keeps them.
+     - None (open).

@@ -105,6 +105,11 @@ def signoff_report(folder):
     return report
 
 
+def span(values):
+    low, high = min(values), max(values)
+    return grouped(low) if low == high else f"{grouped(low)} to {grouped(high)}"
+
+
 def segment_name(row):
     name = f"{row['from']} to {row['to']}"
     return f"{name} ({row['carries']})" if row["carries"] else name
@@ -131,7 +136,8 @@ def main():
     buses = read_rows(folder, "buses.csv", ["bus", "bits", "nets", "stations", "length_um", "longest_net", "longest_um"])
     layers = read_rows(folder, "bus_layers.csv", ["bus", "layer", "length_um", "y_10_um", "y_50_um", "y_90_um"])
     segments = read_rows(folder, "segments.csv",
-                         ["segment", "bus", "from", "to", "carries", "bits", "nets", "length_um"])
+                         ["segment", "bus", "from", "to", "carries", "bits", "sources", "receivers", "nets",
+                          "length_um"])
     slack_columns = ["segment", "bus", "from", "to", "slack_ps", "startpoint", "endpoint"]
     setup = read_rows(folder, "slack_setup_slow.csv", slack_columns)
     hold_corners = {corner: read_rows(folder, f"slack_hold_{corner}.csv", slack_columns) for corner in CORNERS}
@@ -160,7 +166,8 @@ def main():
             if timed is None or (timed["bus"], timed["from"], timed["to"]) != (row["bus"], row["from"], row["to"]):
                 fail(f"no {check} slack for segment {row['segment']} ({row['bus']}, {segment_name(row)})")
         if int(number(row["bits"], "segments.csv")) < 1 or number(row["length_um"], "segments.csv") <= 0:
-            fail(f"segment {row['segment']} ({row['bus']}, {segment_name(row)}) has no bits or no routed length")
+            fail(f"segment {row['segment']} ({row['bus']}, {segment_name(row)}) has no registers or no routed "
+                 "length")
 
     # every listed bus, with its segments and layers
     measured = {row["bus"] for row in buses}
@@ -178,6 +185,13 @@ def main():
         m6 = by_bus[row["bus"]].get("M6")
         if m6 and number(m6["length_um"], "bus_layers.csv") > 0 and not m6["y_10_um"]:
             fail(f"the bus '{row['bus']}' has wire on M6 but no height")
+
+    # the items of the chain links, counted at both ends
+    link_items = [row for row in segments if row["bus"] == "chain links" and row["carries"].endswith("items")]
+    if not link_items:
+        fail("the chain links have no item segment")
+    link_senders = [int(number(row["sources"], "segments.csv")) for row in link_items]
+    link_receivers = [int(number(row["receivers"], "segments.csv")) for row in link_items]
 
     total_overflow = [row for row in overflow if row["layer"] == "Total"]
     if len(total_overflow) != 1:
@@ -200,9 +214,12 @@ def main():
     out.append("")
     out.append(
         "A bus is found from the registers at the ends of each of its segments. The nets of a segment are those "
-        "through which a sending register reaches a receiving register, repeaters and gates included. Bits are "
-        "counted at the narrower end of a segment, as the registers that send or those that receive, whichever "
-        "are fewer. A net that serves two buses is counted in both.")
+        "through which a sending register reaches a receiving register, repeaters and gates included. The "
+        "registers of a segment are counted at its narrower end, as the registers that send or those that "
+        "receive, whichever are fewer, and a bus is given the largest count of its segments. The count equals "
+        "the width in the bus table of the Ruhr-DET Specification (section \"Long buses\") where each signal "
+        "leaves a register of its own. A signal that the sender decodes from several registers counts each of "
+        "them. A net that serves two buses is counted in both.")
     out.append("")
 
     out.append(section("Buses"))
@@ -216,8 +233,16 @@ def main():
         main = [layer for layer in sorted(lengths, key=lengths.get, reverse=True) if lengths[layer] >= 0.1 * total]
         rows.append([row["bus"], row["bits"], grouped(int(row["nets"])), station_list(row["stations"]), ", ".join(main),
                      grouped(number(row["length_um"], "buses.csv")), grouped(number(row["longest_um"], "buses.csv"), 1)])
-    out.append(table(["bus", "bits", "nets", "stations", "main layers", "routed length (um)", "longest net (um)"],
-                     rows))
+    out.append(table(["bus", "registers", "nets", "stations", "main layers", "routed length (um)",
+                      "longest net (um)"], rows))
+    out.append("")
+    out.append(
+        f"The chain links are counted at their sending end, the CMAC result register of the sending node, with "
+        f"{span(link_senders)} registers on each item segment. Besides the item of 66 bits and the own flag, "
+        "this register holds the result valid and the route and direction bits of the tag, from which the node "
+        "decodes the link's valid. These four registers are counted as well, while the link itself carries the "
+        "68 signals of the specification's bus table (item, own flag and valid). At the receiving end the items "
+        f"enter the queues of the next node, {span(link_receivers)} registers on a segment.")
     out.append("")
 
     out.append(section("Layers"))
@@ -257,7 +282,7 @@ def main():
         hold = hold_by_index[row["segment"]]
         rows.append([row["bus"], segment_name(row), row["bits"], grouped(number(row["length_um"], "segments.csv")),
                      slack(setup_by_index[row["segment"]]), slack(hold), hold["corner"]])
-    out.append(table(["bus", "segment", "bits", "routed length (um)", "setup slack (ps)", "hold slack (ps)",
+    out.append(table(["bus", "segment", "registers", "routed length (um)", "setup slack (ps)", "hold slack (ps)",
                       "hold corner"], rows))
     out.append("")
     listed = {row["segment"] for row in segments}
