@@ -29,9 +29,11 @@ model-test:
 SIGNOFF_THREADS := 12
 
 # The goals include the frozen die area, which the placement check measures,
-# so this call reads the placed design in place of the finished one.
+# so this call reads the placed design in place of the finished one. Its stage
+# leaves out the goals on cell area and workload energy, which need the finished layout.
 signoff-ci: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,size,placement,goals -D layout=$(PLACED_DEF) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,size,placement,goals \
+		-D stage=placed -D layout=$(PLACED_DEF) \
 		-j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci
 
 signoff-mutants:
@@ -44,9 +46,14 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci.sh
 
+# release 1.0 placed again, the start of the frozen check
+.PHONY: release-start
+release-start:
+	bash scripts/release_start.sh
+
 # every check of the sign-off command on the finished layout
 SIGNOFF_ARGS ?=
-signoff-run: $(FLOW_OUTPUT)/final.def $(FLOW_OUTPUT)/final.gds
+signoff-run: $(FLOW_OUTPUT)/final.def $(FLOW_OUTPUT)/final.gds release-start
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS)
 
 # the whole rebuild from the sources, the sign-off command and the project's own checks

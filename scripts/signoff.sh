@@ -36,6 +36,9 @@ step detailed-route make route
 step hold-eco make eco
 step finish make final
 
+# start of the frozen check
+step release-start make release-start
+
 # sign-off command, every check
 step signoff make signoff-run
 

@@ -1,18 +1,33 @@
-include = "signoff/ruhr_det.limits.toml"
+include = ["signoff/ruhr_det.limits.toml", "signoff/ruhr_det.$stage.toml"]
 design = "design.json"
 
 # The timing audit of this block took 68 minutes in the whole run on R4, at the edge of one
 # time-out, and the first release run, which shared the machine with DRC runs, was stopped by it.
 patience = 2
 
-# CI judges the placement and the outline on the placed design
+# CI reads the placed design as layout, with stage = "placed" to leave out the goals of the finished layout
 [vars]
+stage = "final"
 layout = "build/flow/ruhr_det/final.def"
 
 [files]
 synth = "build/flow/ruhr_det/synth.v"
 def = "$layout"
 gds = "build/flow/ruhr_det/final.gds"
+
+# release 1.1 goals that every stage can show
+[[goal]]
+figure = "synth_cells"
+max = 71940
+
+[[goal]]
+figure = "bench_rb_cycles"
+max = 9800
+
+# pins and outline of release 1.0, placed again from its commit by scripts/release_start.sh
+[frozen]
+start = "build/release_1_0/start.def"
+keep = ["pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
