@@ -14,6 +14,7 @@ all: place
 -include flow/drc_coverage.mk
 -include flow/timing_report.mk
 -include flow/pictures.mk
+-include flow/area_report.mk
 
 # reference model and its test inputs
 cases:

@@ -28,6 +28,7 @@ M1   9d1cb51 [11]_  bench, mutant check   -           -         -           -   
 D1   8c096eb [10]_  DRC, 11 draws [12]_   -           -         -           -         0       -                  `D1 <drc_coverage.rst>`_
 V1   2076425        sign-off, stopped     +47.3       0         +9.1        3 [5]_    0       22,878 um2         `V1, V2 <v1_v2_release.rst>`_
 V2   8851cf6 [13]_  release sign-off      +47.3 [9]_  0         +9.1 [9]_   3 [5]_    0       22,878 um2         `V1, V2 <v1_v2_release.rst>`_
+A1   8851cf6        area, power report    -           -         -           -         -       15,644 um2 [14]_   `A1 <a1_area_power.rst>`_
 ===  =============  ====================  ==========  ========  ==========  ========  ======  =================  =====================================
 
 .. [1] The synthesis tool's own estimate of the layout (wires, clock tree, port buffers). With ideal
@@ -54,3 +55,5 @@ V2   8851cf6 [13]_  release sign-off      +47.3 [9]_  0         +9.1 [9]_   3 [5
    sign-off DRC with the default draw and seeds 1 to 8 and 50 to 52.
 .. [13] The checkout of V1, moved to a commit that only doubles the sign-off command's time-outs.
    The layout is that of R4, rebuilt from the sources, and the release bars gave SIGNOFF PASS.
+.. [14] Standard cells of the finished layout of V2, counted by unit with the power of its
+   sign-off run. No layout was made.
