@@ -33,7 +33,8 @@ read_rtl -top ruhr_det {*}$rtl_options $::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The test enable of each inferred gate is joined to scan_en when the flip-flops are swapped for scan.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 24
+# From 20 bits, the eight 20-bit reciprocal words of each node get gates in place of their multiplexers.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 20
 synthesize -stages $out_dir/synth_stages
 
 # asynchronous clear in the reset synchronizer only
