@@ -66,6 +66,7 @@ proc scan_source_flop {net} {
 # scan flip-flops by clock domain
 set domains {}
 set domain_of {}
+set gate_members {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
@@ -80,8 +81,28 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend domains $clock [list $inst $x $y [$inst getName]]
+    set gate [[[$inst findITerm CLK] getNet] getName]
+    dict lappend domains $clock [list $inst $x $y [$inst getName] $gate]
     dict set domain_of $inst $clock
+    dict lappend gate_members $gate [list $x $y]
+}
+
+# A link between flip-flops behind different clock gates sees the skew between their branches, which cost
+# a hold buffer on most such links. Chains therefore take the flip-flops of one gate in a row, placed in
+# the chain by the centre of the group. Groups that spread over more than 60 um, such as the flip-flops on
+# the root clock, keep the order by location, because a chain through them would cross the die.
+set group_spread [expr {60 * [$block getDbUnitsPerMicron]}]
+set gate_centre {}
+dict for {gate points} $gate_members {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set south [tcl::mathfunc::min {*}$ys]
+    set north [tcl::mathfunc::max {*}$ys]
+    if {$east - $west + $north - $south <= $group_spread} {
+        dict set gate_centre $gate [list [expr {($west + $east) / 2}] [expr {($south + $north) / 2}]]
+    }
 }
 
 # A synchronizer's first stage takes its data from another domain's flip-flop. It must never end a chain,
@@ -102,7 +123,15 @@ dict for {clock count} $chain_plan {
     if {![dict exists $domains $clock]} {
         error "scan stitch: no scan flip-flops on clock $clock"
     }
-    set flops [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 [dict get $domains $clock]]]]
+    set flops {}
+    foreach member [dict get $domains $clock] {
+        lassign $member inst x y name gate
+        if {[dict exists $gate_centre $gate]} {
+            lassign [dict get $gate_centre $gate] x y
+        }
+        lappend flops [list {*}$member $x $y]
+    }
+    set flops [lsort -integer -index 5 [lsort -index 4 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $flops]]]]]
     set total [llength $flops]
     set start 0
     for {set strip 0} {$strip < $count} {incr strip} {
@@ -121,11 +150,16 @@ dict for {clock count} $chain_plan {
         set band [expr {max(sqrt(3.0 * $width * $height / $length), $dbu)}]
         set ordered {}
         foreach member $members {
-            set row [expr {int(($top - [lindex $member 2]) / $band)}]
-            set along [expr {$row % 2 ? -[lindex $member 1] : [lindex $member 1]}]
-            lappend ordered [list [lindex $member 0] $row $along]
+            lassign $member inst x y name gate centre_x centre_y
+            set group_row [expr {int(($top - $centre_y) / $band)}]
+            set group_along [expr {$group_row % 2 ? -$centre_x : $centre_x}]
+            set row [expr {int(($top - $y) / $band)}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend ordered [list $inst $group_row $group_along $gate $row $along]
         }
-        set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] {lindex $entry 0}]
+        set ordered [lsort -integer -index 4 [lsort -integer -index 5 $ordered]]
+        set ordered [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $ordered]]]
+        set ordered [lmap entry $ordered {lindex $entry 0}]
 
         set last [expr {[llength $ordered] - 1}]
         for {set swap $last} {$swap >= 0 && [dict exists $first_stages [lindex $ordered $swap]]} {incr swap -1} {}
