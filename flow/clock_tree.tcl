@@ -13,7 +13,3 @@ set block [ord::get_db_block]
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-
-# The platform bars every cell of the xp67 size, which takes the hold delay
-# cells too. Hold repair needs them for the port and scan paths.
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]

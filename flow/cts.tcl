@@ -16,7 +16,8 @@ report_worst_slack -min
 report_tns
 
 # setup and hold repair
-repair_timing_helper
+source [file join [file dirname [info script]] hold_repair.tcl]
+repair_setup_then_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,5 +10,9 @@ set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# hold delay cells for the repair after global routing, as before the tree
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# The stage's own repair after global routing calls repair_timing_helper once the platform's cell bars
+# are set again, so the helper is replaced here by the same two steps as after the tree.
+source [file join [file dirname [info script]] hold_repair.tcl]
+proc ::repair_timing_helper {args} {
+  repair_setup_then_hold
+}
