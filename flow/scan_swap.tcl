@@ -37,18 +37,43 @@ foreach inst [$block getInsts] {
 # clock gates that synthesis inferred
 # Their test enable comes tied low, which would stop the clock of their registers in shift mode.
 set gates_opened 0
+set released {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
     set test_enable [$inst findITerm SE]
-    if {[$test_enable getNet] ne $scan_enable} {
+    set tied [$test_enable getNet]
+    if {$tied ne $scan_enable} {
         $test_enable disconnect
         $test_enable connect $scan_enable
         incr gates_opened
+        if {$tied ne "NULL"} {
+            lappend released $tied
+        }
     }
 }
 puts "scan swap: $gates_opened clock gates given scan_en as test enable"
+
+# ties left without a load
+# Synthesis gives each inferred gate a tie of its own, which would stay in the layout unused.
+set ties_removed 0
+foreach net [lsort -unique $released] {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]
+    if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![string match TIE* [[$driver getMaster] getName]]} {
+            error "scan swap: [$net getName] has no load, but is driven by [$driver getName], not a tie"
+        }
+        odb::dbInst_destroy $driver
+        incr ties_removed
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan swap: $ties_removed ties without a load removed"
 
 # only the reset synchronizer stays out of the chains
 set unscanned {}
