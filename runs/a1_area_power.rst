@@ -79,6 +79,13 @@ A1.6 Pass-through.
 A1.7 Scan enable.
    ``scan_en`` drives 21,195 pins through 929 buffers (127.8 um2).
 
+A1.8 Products between pipeline stages.
+   Between the two stages of its products, each CMAC registers five partial sums of 24 bits for
+   each component of its result (``partial_re_1``, ``partial_im_1``), 240 flip-flops in each CMAC
+   and 960 in the four nodes. Each reciprocal multiplier registers three partial products of 32
+   bits for each component, 192 flip-flops in each of the five. The CMACs hold 25.1% of the
+   synthesized area and the scalers' multipliers 13.5%.
+
 The report was run on one workload run, without glitch power, and the SRAM figures rest on their
 typical-only views and ``power.macro_mw``. It was shown to fail on a netlist with an unknown cell
 master, an unparsable line, a register outside every unit and a power table with another header.
