@@ -26,7 +26,7 @@ module item_fifo #(
 
   assign not_empty = count != '0;
 
-  if (DEPTH <= 2) begin : g_shift
+  if (DEPTH == 1) begin : g_shift
     logic [WIDTH-1:0]      storage [DEPTH];
     logic [COUNT_BITS-1:0] write_position;
 
@@ -46,7 +46,7 @@ module item_fifo #(
     assign head_data = storage[0];
   end else begin : g_ring
     localparam int RING = DEPTH - 1;
-    localparam int POINTER_BITS = $clog2(RING);
+    localparam int POINTER_BITS = (RING > 1) ? $clog2(RING) : 1;
 
     // the head stays in its own register, and the entries behind it form a ring, so a pop loads only the
     // head instead of moving every entry
