@@ -42,14 +42,14 @@ module cmac #(
   logic [TAG_BITS-1:0] tag_0;
   logic [TAG_BITS-1:0] tag_1;
   logic [TAG_BITS-1:0] tag_2;
-  logic signed [4:0]   slice_p [5];
-  logic signed [4:0]   slice_q [5];
-  logic signed [4:0]   slice_s [5];
-  logic signed [4:0]   slice_t [5];
-  logic signed [23:0]  partial_re [5];
-  logic signed [23:0]  partial_im [5];
-  logic signed [23:0]  partial_re_1 [5];
-  logic signed [23:0]  partial_im_1 [5];
+  logic signed [10:0]  slice_p [2];
+  logic signed [10:0]  slice_q [2];
+  logic signed [10:0]  slice_s [2];
+  logic signed [10:0]  slice_t [2];
+  logic signed [29:0]  partial_re [2];
+  logic signed [29:0]  partial_im [2];
+  logic signed [29:0]  partial_re_1 [2];
+  logic signed [29:0]  partial_im_1 [2];
   logic [23:0]         accumulator_re_1;
   logic [23:0]         accumulator_im_1;
   logic [23:0]         accumulator_re_2;
@@ -92,19 +92,17 @@ module cmac #(
     end
   end
 
-  // stage 1: products of four-bit slices
+  // stage 1: products of the low ten and the high nine bits of b
   always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      slice_p[slice] = {1'b0, p[4*slice +: 4]};
-      slice_q[slice] = {1'b0, q[4*slice +: 4]};
-      slice_s[slice] = {1'b0, s[4*slice +: 4]};
-      slice_t[slice] = {1'b0, t[4*slice +: 4]};
-    end
-    slice_p[4] = {{2{p[18]}}, p[18:16]};
-    slice_q[4] = {{2{q[18]}}, q[18:16]};
-    slice_s[4] = {{2{s[18]}}, s[18:16]};
-    slice_t[4] = {{2{t[18]}}, t[18:16]};
-    for (int slice = 0; slice < 5; slice++) begin
+    slice_p[0] = {1'b0, p[9:0]};
+    slice_q[0] = {1'b0, q[9:0]};
+    slice_s[0] = {1'b0, s[9:0]};
+    slice_t[0] = {1'b0, t[9:0]};
+    slice_p[1] = {{2{p[18]}}, p[18:10]};
+    slice_q[1] = {{2{q[18]}}, q[18:10]};
+    slice_s[1] = {{2{s[18]}}, s[18:10]};
+    slice_t[1] = {{2{t[18]}}, t[18:10]};
+    for (int slice = 0; slice < 2; slice++) begin
       partial_re[slice] = a_re * slice_p[slice] + a_im * slice_q[slice];
       partial_im[slice] = a_re * slice_s[slice] + a_im * slice_t[slice];
     end
@@ -144,10 +142,8 @@ module cmac #(
       tag_2 <= tag_1;
       accumulator_re_2 <= accumulator_re_1;
       accumulator_im_2 <= accumulator_im_1;
-      product_re_2 <= (35'(partial_re_1[4]) <<< 16) + (35'(partial_re_1[3]) <<< 12) + (35'(partial_re_1[2]) <<< 8)
-                      + (35'(partial_re_1[1]) <<< 4) + 35'(partial_re_1[0]);
-      product_im_2 <= (35'(partial_im_1[4]) <<< 16) + (35'(partial_im_1[3]) <<< 12) + (35'(partial_im_1[2]) <<< 8)
-                      + (35'(partial_im_1[1]) <<< 4) + 35'(partial_im_1[0]);
+      product_re_2 <= (35'(partial_re_1[1]) <<< 10) + 35'(partial_re_1[0]);
+      product_im_2 <= (35'(partial_im_1[1]) <<< 10) + 35'(partial_im_1[0]);
     end
   end
 

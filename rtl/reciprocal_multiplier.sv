@@ -20,9 +20,12 @@ module reciprocal_multiplier #(
   localparam logic [OUTPUT_BITS-1:0] LARGEST = {1'b0, {(OUTPUT_BITS - 1){1'b1}}};
   localparam logic [OUTPUT_BITS-1:0] SMALLEST = {1'b1, {(OUTPUT_BITS - 1){1'b0}}};
 
-  logic signed [6:0]   mantissa_slice [3];
-  logic signed [31:0]  partial_re [3];
-  logic signed [31:0]  partial_im [3];
+  logic signed [10:0]  mantissa_low;
+  logic signed [6:0]   mantissa_high;
+  logic signed [35:0]  low_re;
+  logic signed [35:0]  low_im;
+  logic signed [31:0]  high_re;
+  logic signed [31:0]  high_im;
   logic                valid_a;
   logic [4:0]          shift_a;
   logic [TAG_BITS-1:0] tag_a;
@@ -40,10 +43,9 @@ module reciprocal_multiplier #(
   logic [OUTPUT_BITS-1:0] limited_re;
   logic [OUTPUT_BITS-1:0] limited_im;
 
-  // stage a: mantissa slices
-  assign mantissa_slice[0] = {2'b00, in_mantissa[4:0]};
-  assign mantissa_slice[1] = {2'b00, in_mantissa[9:5]};
-  assign mantissa_slice[2] = {1'b0, in_mantissa[15:10]};
+  // stage a: products of the low and high parts of the mantissa
+  assign mantissa_low = {1'b0, in_mantissa[9:0]};
+  assign mantissa_high = {1'b0, in_mantissa[15:10]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -55,10 +57,10 @@ module reciprocal_multiplier #(
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      for (int slice = 0; slice < 3; slice++) begin
-        partial_re[slice] <= in_re * mantissa_slice[slice];
-        partial_im[slice] <= in_im * mantissa_slice[slice];
-      end
+      low_re <= in_re * mantissa_low;
+      low_im <= in_im * mantissa_low;
+      high_re <= in_re * mantissa_high;
+      high_im <= in_im * mantissa_high;
       shift_a <= in_shift;
       tag_a <= in_tag;
     end
@@ -77,8 +79,8 @@ module reciprocal_multiplier #(
 
   always_ff @(posedge clk) begin
     if (valid_a) begin
-      product_re <= (42'(partial_re[2]) <<< 10) + (42'(partial_re[1]) <<< 5) + 42'(partial_re[0]) + rounding;
-      product_im <= (42'(partial_im[2]) <<< 10) + (42'(partial_im[1]) <<< 5) + 42'(partial_im[0]) + rounding;
+      product_re <= (42'(high_re) <<< 10) + 42'(low_re) + rounding;
+      product_im <= (42'(high_im) <<< 10) + 42'(low_im) + rounding;
       shift_b <= shift_a;
       tag_b <= tag_a;
     end
