@@ -131,7 +131,9 @@ pass-through-proof: $$(CHECK_NETLIST)
 equivalence: eqcheck
 equivalence-synth: eqcheck-synth
 
-# control plane unit bench: crossings with drifting clocks, resets in mid-transfer, every register
+# unit benches: the control plane (crossings with drifting clocks, resets in mid-transfer, every
+# register) and the item queues at depths 1, 2, 3 and 8 (full-queue exchanges, which the block's
+# schedule never brings to a one-entry queue)
 UNIT_DIR := $(BUILD)/units
 CONTROL_PLANE_RTL := rtl/control_plane.sv rtl/register_file.sv rtl/config_crossing.sv rtl/error_crossing.sv
 .PHONY: unit-tests
@@ -146,6 +148,12 @@ unit-tests:
 		grep -q '^TEST PASS' $(UNIT_DIR)/control_plane_jitter_$$hclk.log || { tail -n 5 $(UNIT_DIR)/control_plane_jitter_$$hclk.log; exit 1; }; \
 	done
 	@echo "control plane unit bench: 6 runs passed"
+	for seed in 1 2; do \
+		$(SIM_EXE) sim --timescale 1ns/1ps --top item_fifo_tb tests/units/item_fifo_tb.sv rtl/item_fifo.sv \
+			+seed=$$seed > $(UNIT_DIR)/item_fifo_$$seed.log 2>&1 || exit 1; \
+		grep -q '^TEST PASS' $(UNIT_DIR)/item_fifo_$$seed.log || { grep -m 5 'TEST FAIL' $(UNIT_DIR)/item_fifo_$$seed.log; exit 1; }; \
+	done
+	@echo "item queue unit bench: 2 runs passed"
 
 # the testbench's runs in the four-state simulator, as listed in design.json
 BENCH_DIR := $(BUILD)/bench
