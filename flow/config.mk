@@ -79,6 +79,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_RESERVE = 100
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_L
+# Before that, a hold cell that the extracted wires no longer need is taken out where every hold path
+# through it keeps the margin and this guard (ps) without the cell's delay, at both corners, in up to
+# so many rounds of taking out and routing again.
+export ECO_RECOVER_GUARD = 5
+export ECO_RECOVER_ROUNDS = 3
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl

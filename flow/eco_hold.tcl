@@ -39,6 +39,31 @@ proc report_worst {stage} {
 report_worst "before the ECO"
 report_checks -path_delay min -corner $fast_corner -group_path_count 10 -format end
 
+# Hold cells that the extracted wires no longer need are taken out first, and their nets routed again,
+# in rounds, since one round takes at most one cell of each chain.
+source [file join [file dirname [info script]] hold_recover.tcl]
+for {set round 1} {$round <= $::env(ECO_RECOVER_ROUNDS)} {incr round} {
+  set candidates [recover_hold_candidates $margin $::env(ECO_RECOVER_GUARD) [list $fast_corner $slow_corner]]
+  if {[llength $candidates] == 0} {
+    break
+  }
+  remove_fillers
+  global_route -start_incremental
+  set recovered_nets [remove_hold_cells $candidates]
+  foreach net_name $recovered_nets {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/5_4_recover_drc_$round.rpt -verbose 1
+  extract_all $eco_dir/eco_recovered_$round.spef
+  report_worst "after round $round of the hold recovery"
+  report_checks -path_delay min -corner $fast_corner -group_path_count 10 -format end
+}
+
 # endpoints that meet hold by less than the margin, and have setup to spare
 set targets {}
 foreach end [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 100000 \

@@ -25,7 +25,7 @@ FLOORPLAN_SCRIPTS := $(wildcard flow/config.mk flow/pins.tcl flow/floorplan.tcl 
 PLACE_SCRIPTS := $(wildcard flow/first_place.tcl flow/scan_stitch.tcl flow/bus_layers.tcl flow/port_buffers.tcl $(PNR_NET_LAYERS_TCL))
 CTS_SCRIPTS := $(wildcard flow/clock_tree.tcl flow/cts.tcl flow/hold_repair.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/route_layers.tcl flow/hold_repair.tcl)
-ECO_SCRIPTS := $(wildcard flow/eco_hold.tcl)
+ECO_SCRIPTS := $(wildcard flow/eco_hold.tcl flow/hold_recover.tcl)
 FINAL_SCRIPTS := $(wildcard flow/final.tcl)
 
 .PHONY: floorplan place cts global-route route eco final check-floorplan layout-picture FORCE
