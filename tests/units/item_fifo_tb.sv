@@ -77,15 +77,15 @@ module queue_check #(
 
   // compare after each edge, then choose the next push and pop
   always @(negedge clk) if (!reset) begin
-    if (count != model.size()) begin
+    if (count !== model.size()) begin
       $display("TEST FAIL depth %0d: count %0d, model %0d at %0t", DEPTH, count, model.size(), $time);
       errors++;
     end
-    if (not_empty != (model.size() != 0)) begin
+    if (not_empty !== (model.size() != 0)) begin
       $display("TEST FAIL depth %0d: not_empty %0b, model %0d entries at %0t", DEPTH, not_empty, model.size(), $time);
       errors++;
     end
-    if (model.size() != 0 && head != model[0]) begin
+    if (model.size() != 0 && head !== model[0]) begin
       $display("TEST FAIL depth %0d: head %h, model %h at %0t", DEPTH, head, model[0], $time);
       errors++;
     end
