@@ -14,7 +14,8 @@ Massive MIMO: State-of-the-Art and Future Directions".
 
 The slice is implemented in ASAP7 at 1.0 GHz and placed flat as one sign-off level,
 ``ruhr_det``. It contains about 80,000 standard cells (79,953 after synthesis in run S2,
-803 of them clock gates) and 16 SRAM macros. The planned size is about 80,000 cells at
+803 of them clock gates; 71,767 in release 1.1, run C2, 951 of them clock gates) and 16 SRAM
+macros. The planned size is about 80,000 cells at
 four nodes. It replaces a first estimate of about 50,000, which left out the item queues
 that the credit-controlled substitution needs in every node (about 3,900 flip-flops a
 node in run S1). The ports, stream formats and registers are
@@ -387,6 +388,14 @@ z and x results, scaler to CMAC            3 each
 folds from the east, folds from the west   1 each
 =========================================  ===========================
 
+A queue of more than one entry keeps its head in a register of its own and the other
+entries in a ring with a write and a read pointer, so that a pop loads only the head. An item
+pushed into an empty queue, or into a queue of one whose head leaves in the same cycle, goes
+straight into the head, so every queue passes an item on in the cycle after it arrives, as the
+shift registers of release 1.0 did. The depths are those that the credit round trips need: one
+entry fewer in the MAC or own-item queues, or in the scaled result queues, lengthens the block
+time by 121 to 987 cycles in bench run workload (runs Q1 to Q4).
+
 The end nodes send an owner at most one fold every 4 cycles, or every 8 cycles while a
 Cholesky runs. A waiting fold gets the owner's Gram port within 3 cycles, or 5 while a
 Cholesky runs, so one entry is enough. The order of work inside a node is kept by counters
@@ -523,7 +532,9 @@ Each node and each of its banks has an instantiated clock gate (``clock_gate`` a
 the kit's ICG cell), 20 in all, whose test enable is ``scan_en``. The wrapper ORs the
 enable with the domain's synchronous reset, because a register behind a closed gate would
 otherwise miss its reset. Synthesis also infers a gate (``ICGx1_ASAP7_75t_L``) for every
-enable that at least 24 register bits share, which gives 803 gates in all (run S2).
+enable that at least 20 register bits share, which gives 951 gates in all (run C2). Release
+1.0 took 24 bits (803 gates, run S2), which left the 20-bit reciprocal words of each node on
+multiplexers that held their values.
 Synthesis ties the test enable of an inferred gate low, and the scan swap connects it to
 ``scan_en`` so that the registers behind the gate shift.
 
@@ -574,13 +585,20 @@ After the tree the constraints are read again, so that the port budgets count fr
 mean arrival at the registers, and setup and hold are repaired at both corners with a hold
 margin of 10 ps. The station fences are taken off before the tree, because repair cells
 join no fence and hold cells for the station registers found no room outside the columns
-(run R1). Hold repair may use the ``HB1xp67`` to ``HB4xp67`` delay cells.
+(run R1). Setup is repaired first with every cell, then hold with the ``HB1xp67`` to
+``HB4xp67`` delay cells alone, after the tree and again after global routing. Release 1.0
+repaired hold with buffers, which took 6% of its finished cell area (run A1, line A1.1).
 
-After detailed routing, a hold ECO (``make eco``) extracts the layout, reads the constraints
-again on the routed tree and puts an ``HB1xp67`` delay cell ahead of every endpoint that meets
+After detailed routing, a hold ECO (``make eco``) extracts the layout and reads the constraints
+again on the routed tree. It first takes out hold cells that the extracted wires no longer
+need: a hold cell goes where every hold path through it keeps 10 ps and a guard of 5 ps without
+its own delay at the slow and the fast corner, but not on a port's net, and one cell of a chain
+at most in each of up to three rounds, after each of which the changed nets are routed and
+extracted again. It then puts an ``HB1xp67`` delay cell ahead of every endpoint that meets
 hold at the fast corner by less than 10 ps, where setup has at least 100 ps to spare. The
 margin allows for flat timing at the top, which can read a block's hold a few picoseconds worse
-than the block alone. In run R4 the ECO added 48 delay cells, all on scan links.
+than the block alone. In run R4 the ECO added 48 delay cells, all on scan links; in run R5 it
+took out 651 hold cells and added 17 delay cells.
 
 ``make clock-report`` measures the arrivals on the routed database at each corner. The
 figures are taken midway between the early and late arrival, where the derates cancel,
@@ -718,12 +736,15 @@ reciprocal square root unit. Stages 3 to 9 are the unit's own pipeline (+55.3 to
 Scan
 ====
 
-Full scan uses 32 chains of at most 800 flip-flops each, stitched in the layout flow.
+Full scan uses 32 chains of at most 800 flip-flops each, stitched in the layout flow. The
+flip-flops behind one clock gate are stitched next to each other, and groups spread over more
+than 60 um keep the order of their places, so that few scan links join branches of the tree
+that differ (run A1, line A1.1).
 Chains 0 to 30 are on ``clk`` and chain 31 is on ``hclk``. The RTL declares
 ``scan_in[31:0]`` and ``scan_out[31:0]`` and ties ``scan_out`` low until stitching. The
 chain count was fixed after run S1, whose 20,260 flip-flops do not fit into 11 chains of
 800 on ``clk``. In runs P6 and R3 the chains hold all 20,392 scan flip-flops, at most 656 in one
-chain.
+chain, and in run R5 all 19,698, at most 633 in one chain.
 
 Only the two flip-flops of ``reset_sync`` stay out of the chains. A chain never ends on
 the first stage of a synchronizer, because the load of the scan output would then sit on
@@ -777,8 +798,9 @@ queues and about 1,300 in its scaler and CMAC pipelines (run S1). Clock-gate inf
 reduced the cells of the same RTL from 98,947 to 79,953 and the cell area from 14,190 to
 12,380 um², and it turned the synthesis estimate from 10 ps short of the 1,000 ps period
 to 5 ps inside it (run S2). Gating every enable gave 2,763 gates and 79,280 cells, and a
-minimum of 8 bits gave 2,376 gates, so the minimum of 24 bits keeps almost all of the
-saving with far fewer gates.
+minimum of 8 bits gave 2,376 gates, so the minimum of 24 bits kept almost all of the
+saving with far fewer gates. Release 1.1 takes 20 bits, which gates the reciprocal words; on
+its RTL, 8, 12, 24 and 32 bits all gave more cell area than 20 (run S5).
 
 Macros
 ------
@@ -997,5 +1019,23 @@ pin placement       ``flow/pins.tcl`` as of ``ad71fb5``: sides and layers as in
 ==================  ===========================================================
 
 From the freeze on, a change to any of these needs a reason from a report, a review or a
-failing test, given in its commit message and in the record of the run in ``runs/``. The
+failing test, given in its commit message and in the record of the run in ``runs/``.
+
+Release 1.1 changes the RTL in three commits, each for a line of the area and power report of
+release 1.0 (run A1), and keeps the outline, the pins and every cycle latency of the schedule:
+
+===========  ============================================================  ======
+commit       change                                                        reason
+===========  ============================================================  ======
+``fb39b5e``  item queues of more than two entries keep their head in a     A1.2
+             register of its own and the others in a ring
+``bd0fd05``  queues of two entries as well                                 A1.2
+``c5cbd37``  each CMAC multiplier registers two partial products between   A1.8
+             its stages in place of five, and each reciprocal multiplier
+             two in place of three
+===========  ============================================================  ======
+
+The eleven bench runs give the same estimates and the same block times as release 1.0 on the
+changed RTL (runs C1 and C2). The pins and the outline are compared with release 1.0 by the
+sign-off command's frozen check, against a placement rebuilt from commit ``1363d67``. The
 landing checks run the coverage check of the sign-off command on every landing.
