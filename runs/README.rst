@@ -60,7 +60,9 @@ R5   fe7e274        hold recovery, ECO    +43.4 [9]_   0         +9.6 [9]_   104
 .. [8] After the repair at global route, with estimated wires. The sign-off run on R2 was limited to
    slack, electrical and ir, all of which passed.
 .. [9] From the whole sign-off run, extracted, in every mode: setup at SS, hold at FF (+5.8 ps at SS
-   in R3, +24.3 ps in R4). Both runs gave SIGNOFF PASS. ``signoff.csv`` holds the main figures of R4.
+   in R3, +24.3 ps in R4, +18.1 ps in R5). R3 and R4 gave SIGNOFF PASS. The whole run on R5 failed
+   the RTL check alone, which passed when run again with the arrays that it could not pair listed
+   (`R5, V3 <r5_v3_release.rst>`_). ``signoff.csv`` holds the main figures of R5.
 .. [10] The RTL and flow of R3, bit for bit the same up to detailed routing, with the hold ECO of
    commit 93382a5 after it. The whole rebuild and sign-off ran with ``make signoff`` at 16e4b13.
 .. [11] The frozen RTL with an assertion in ``pivot_unit`` and no logic. The netlist is
