@@ -8,10 +8,31 @@ west, and carries the FFT cluster's antenna-sample bus across from west to east.
 ports, registers and stream rules are defined in the Ruhr-DET Interface Specification,
 and the arithmetic, floorplan and bus plan in the Ruhr-DET Specification.
 
-The block is released as 1.0 on the routed layout R4, whose release run V2 gave SIGNOFF
-PASS with the release bars. Unless another run is named, the figures in these notes come
-from that layout, from its whole sign-off runs (R4 and V2, which measured the same figures)
-or from the hand-off views that ``make views`` writes from its routed database.
+INTEG_RELEASE
+
+Changes for integration in release 1.1
+======================================
+
+Release 1.1 takes area and energy out of the standard cells of release 1.0 (Runs, record "C1,
+C2, E1 to E4, R5"). For the chip:
+
+- Nothing changes at the pins or the outline. The die, the pin table below, the pin layers and
+  the supply straps are those of release 1.0, which the sign-off command's frozen check shows
+  against a placement of release 1.0 rebuilt from its commit (``pins``, ``pin_order``,
+  ``outline``). The abstract (``ruhr_det.lef``) of release 1.0 stays valid.
+- The timing models, the netlist, the parasitics and the mode constraints are new and replace
+  those of release 1.0. The port budgets, the arcs and the ports without an arc are the same.
+- The power of the workload run falls from 114.4 mW to 108.8 mW, and the energy from 5,768 nJ
+  to 5,486 nJ. The block's static IR drop falls to 1.70% on VDD and 2.37% on VSS, and the chip
+  keeps the shares of the drop that section "Power and IR drop" gives.
+- The clock arrives about 17 ps earlier at the registers (section "Clocks"), so the chip's clock
+  tree must be balanced again against the new timing models.
+- The scan chains keep their count, ports and limit, but their lengths and polarities change
+  (section "Scan").
+
+Unless another run is named, the figures in these notes come from layout R5 of release 1.1,
+from its whole sign-off run, or from the hand-off views that ``make views`` writes from its
+routed database; figures of release 1.0 come from layout R4 and its runs (R4 and V2).
 
 Hand-off views
 ==============
@@ -45,7 +66,7 @@ file                                contents
 The GDS holds no layout for the 16 SRAM macros. The platform gives them as abstracts
 (LEF and a typical Liberty view) only, so each instance is a reference to an empty cell
 of the macro's name, which integration fills when it merges the memories' layout. The
-R4 views list these cells:
+R5 views list these cells, as the R4 views did:
 
 ===================  ==========
 cell                 references
@@ -69,7 +90,7 @@ mean clock arrival at the registers and name a register clock pin as the referen
 The SRAM macros have typical timing views only. In R4 no timed path from an input port or
 to an output port passes through an SRAM pin (``report_checks`` through every SRAM pin at
 SS, with the constraints of the timing models), so the setup, hold and clock-to-output
-arcs of the models do not depend on them. The following figures do:
+arcs of the models do not depend on them. This was checked on R4 and not repeated on R5. The following figures do:
 
 - the minimum period of ``clk`` in the timing models,
 - the block's internal setup and hold slack on paths into and out of the SRAMs, which
@@ -84,7 +105,7 @@ compares the arcs of each model with those listed under "Timing models", checks 
 models were written in ``func`` without a driving cell and that the fast model is faster,
 and compares the empty cells of the GDS with the macros of the routed database. It also
 compares the pin table of these notes with the abstract. ``make views-check`` runs the
-same checks on a folder of views written elsewhere. The R4 views pass all of them. The
+same checks on a folder of views written elsewhere. The R4 and the R5 views pass all of them. The
 SPEF files are checked only for being written, and the mode constraints only for their
 case analysis on ``scan_en``. The abstract is not compared with the GDS here.
 
@@ -99,7 +120,8 @@ are placed on the south edge. The pins stand on every second track of their laye
 the RTL freeze (Ruhr-DET Specification, section "RTL freeze"). Every switching port has a
 buffer next to its pin.
 
-The table is written by ``make pin-table`` from the abstract of R4. Positions are the
+The table is written by ``make pin-table`` from the abstract of R4, and ``make views`` found
+the abstract of R5 equal to it. Positions are the
 centres of the pins, in um from the die's south edge on the west and east edges and from
 its west edge on the north edge. The supply rows give the centre lines of the M9 straps,
 in um from the west edge.
@@ -175,18 +197,20 @@ The budgets count from the mean clock arrival at the block's registers, so the c
 clock tree must deliver ``clk`` and ``hclk`` to the block's pins earlier by the block's
 insertion delay.
 
-=====================================  ==============  ==============  =======================
-figure                                 SS (ps)         FF (ps)         source
-=====================================  ==============  ==============  =======================
-``clk`` mean arrival at registers      283.6           165.9           ``make clock-report``
-``clk`` arrival, earliest to latest    267.9 to 307.6  155.9 to 184.1  ``make clock-report``
-``hclk`` mean arrival at registers     68.6            39.4            ``make clock-report``
-``clk`` tree path in the model         250.4 to 308.9  147.4 to 184.9  timing models
-``hclk`` tree path in the model        51.7 to 55.5    31.4 to 33.5    timing models
-=====================================  ==============  ==============  =======================
+=====================================  ==============  ==============  ==============  ==============  =======================
+figure                                 R5, SS (ps)     R5, FF (ps)     R4, SS (ps)     R4, FF (ps)     source
+=====================================  ==============  ==============  ==============  ==============  =======================
+``clk`` mean arrival at registers      266.9           157.9           283.6           165.9           ``make clock-report``
+``clk`` arrival, earliest to latest    251.6 to 284.1  147.4 to 170.8  267.9 to 307.6  155.9 to 184.1  ``make clock-report``
+``hclk`` mean arrival at registers     68.0            39.7            68.6            39.4            ``make clock-report``
+``clk`` tree path in the model         232.3 to 280.1  137.6 to 168.9  250.4 to 308.9  147.4 to 184.9  timing models
+``hclk`` tree path in the model        50.7 to 55.4    31.2 to 34.4    51.7 to 55.5    31.4 to 33.5    timing models
+=====================================  ==============  ==============  ==============  ==============  =======================
 
-All figures are for run R4. The tree paths are the models' minimum and maximum
-clock tree path at a clock transition of 0, without a derate.
+R5 is the layout of release 1.1 and R4 that of release 1.0. The tree paths are the models'
+minimum and maximum clock tree path at a clock transition of 0, without a derate. The chip's
+clock tree must be balanced again for release 1.1, whose ``clk`` arrives about 17 ps earlier
+on average at SS.
 
 Resets
 ======
@@ -269,8 +293,9 @@ The early figures stand in timing groups of their own (with an ``sdf_cond``), wh
 chip's timer must read. The clock crossings' exceptions are left out of the models, and
 the ports of each domain are checked against their own clock only.
 
-The clock to ``estimate_valid`` with 4 fF is 440.5 to 466.8 ps at SS and 248.5 to
-262.7 ps at FF in the R4 models.
+The clock to ``estimate_valid`` with 4 fF is 371.7 to 396.0 ps at SS and 216.4 to
+229.3 ps at FF in the models of release 1.1 (R5), and was 440.5 to 466.8 ps and 248.5 to
+262.7 ps in those of release 1.0 (R4).
 
 Streams
 =======
@@ -305,9 +330,9 @@ Between its two stations the bus runs on M6 over the south rows, with jogs on M7
 stations stand in columns 8.1 um wide at the west and east edges of the core, reaching
 from the core's south edge to about 54 um from the die's south edge, just above the
 highest pass-through pin. Over that height M6 offers 758 tracks free of the supply stacks,
-and the 529 nets take 70% of them (FLW-0951 in the placement log of R4). In the Routed
+and the 529 nets take 70% of them (in the placement log of R4). In the Routed
 Bus Plan of R4 the middle 80% of the bus's M6 wire lies between 4 and 49 um from the
-die's south edge. North of it the return path uses M6 and M7 as well.
+die's south edge (see the Routed Bus Plan for R5's figures). North of it the return path uses M6 and M7 as well.
 
 The abstract covers M1 to M8 over the whole die, so the chip must route nothing across
 the block and must place no fill in it. Above all, the M6 and M7 tracks over the south
@@ -338,24 +363,26 @@ writing 1 to their bits.
 Scan
 ====
 
-The block has 32 scan chains of at most 800 flip-flops, which hold all 20,392 scan
-flip-flops. Only the two flip-flops of the reset synchronizer stay out of them. Chain n
-runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` must be held at 0 in functional
-mode. In shift it also opens every clock gate of the block.
+The block has 32 scan chains of at most 800 flip-flops, which hold all 19,698 scan
+flip-flops of release 1.1 (20,392 in release 1.0). Only the two flip-flops of the reset
+synchronizer stay out of them. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+``scan_en`` must be held at 0 in functional mode. In shift it also opens every clock gate of
+the block.
 
 =========  ==========  ============  ================================
 chains     clock       flip-flops    ``scan_out`` against ``scan_in``
 =========  ==========  ============  ================================
-0 to 4     ``clk``     656 each      true
-5 to 30    ``clk``     655 each      inverted
+0 to 23    ``clk``     633 each      inverted
+24 to 30   ``clk``     632 each      true
 31         ``hclk``    82            true
 =========  ==========  ============  ================================
 
-The lengths and polarities come from the chain file of R4, which the layout flow writes
+The lengths and polarities come from the chain file of R5, which the layout flow writes
 beside its results (``scan_chains.tsv``) with every link in order. Every link of ASAP7's
-scan flip-flop inverts, so a chain of odd length gives its data out inverted.
-``make scan-shift`` traced every link of the routed netlist and shifted all chains in
-simulation.
+scan flip-flop inverts, so a chain of odd length gives its data out inverted. In release
+1.0 (R4) chains 0 to 4 held 656 flip-flops and chains 5 to 30 held 655, so the chip's test
+patterns must be written again for release 1.1. ``make scan-shift`` traced every link of the
+routed netlist and shifted all chains in simulation.
 
 Power and IR drop
 =================
@@ -372,43 +399,55 @@ block together, because the drop in the chip's grid up to the feed points and th
 inside the block add. The block takes the share that it measured, and the chip keeps
 the rest for its own grid, package and bumps up to the feed points:
 
-======  =====================  =====================  ===================
-rail    block, R4 sign-off     chip, at most          limit
-======  =====================  =====================  ===================
-VDD     1.87% (11.8 mV)        1.13% (7.1 mV)         3% (18.9 mV)
-VSS     2.75% (17.3 mV)        0.25% (1.6 mV)         3% (18.9 mV)
-======  =====================  =====================  ===================
+======  =====================  =====================  =====================  ===================
+rail    block, R5 sign-off     block, R4 sign-off     chip, at most          limit
+======  =====================  =====================  =====================  ===================
+VDD     1.70% (10.7 mV)        1.87% (11.8 mV)        1.13% (7.1 mV)         3% (18.9 mV)
+VSS     2.37% (15.0 mV)        2.75% (17.3 mV)        0.25% (1.6 mV)         3% (18.9 mV)
+======  =====================  =====================  =====================  ===================
 
-The block's figures come from the whole sign-off run on R4, at SS with 114.4 mW for the
-block on the workload run and ideal supplies at the feed points. Both worst points lie in
-the west pass-through station near the south-west corner. The chip's share on VSS is
-small. If the chip cannot hold it, the block's share must be lowered first, for example
-by feeding its VSS straps at more points near the south-west corner, and its drop
-measured again.
+The chip's shares were set for release 1.0 and stay as they are: release 1.1 draws less and
+drops less. The block's figures come from the whole sign-off runs on R5 and R4, at SS with
+108.8 mW and 114.4 mW for the block on the workload run and ideal supplies at the feed points.
+In R5 the worst point of VSS lies near the south-west corner (10.0, 4.9 um), as both worst
+points did in R4, and that of VDD at node 3's factor bank (56.1, 116.6 um). The chip's share on
+VSS is small. If the chip cannot hold it, the block's share must be lowered first, for example
+by feeding its VSS straps at more points near the south-west corner, and its drop measured
+again.
 
 State of the block
 ==================
 
-The block is signed off as release 1.0. The figures below come from the release run V2 on
-the routed layout R4, at SS with 5% OCV unless another corner is named.
+The block is signed off as release 1.1. The figures below come from layout R5, its whole sign-off
+run and the release run V3 on a clean checkout, beside those of release 1.0 (release run V2 on
+layout R4), at SS with 5% OCV unless another corner is named.
 
-==============================  ==================================================
-item                            value
-==============================  ==================================================
-die                             324.0 × 129.6 um
-core                            319.68 × 125.28 um
-cells after synthesis           79,937, of which 803 are clock gates
-flip-flops                      20,394, of which 20,392 are in the scan chains
-placed instances                101,273 logic cells and 16 SRAM macros, fill and
-                                taps apart
-utilization                     52.4% at the floorplan, 57.1% routed
-worst setup slack               +47.3 ps at SS, every mode and corner met
-worst hold slack                +9.1 ps at FF, +24.3 ps at SS
-clock insertion, ``clk``        267.9 to 307.6 ps at SS, 39.6 ps of skew
-static IR drop                  1.87% on VDD, 2.75% on VSS
-power                           114.4 mW at SS on the workload run
-==============================  ==================================================
+==============================  ================================  ================================
+item                            release 1.1 (R5, V3)              release 1.0 (R4, V2)
+==============================  ================================  ================================
+die                             324.0 × 129.6 um                  324.0 × 129.6 um
+core                            319.68 × 125.28 um                319.68 × 125.28 um
+cells after synthesis           71,751, of which 951 are clock    79,937, of which 803 are clock
+                                gates                             gates
+flip-flops                      19,700, of which 19,698 are in    20,394, of which 20,392 are in
+                                the scan chains                   the scan chains
+placed instances                84,322 logic cells and 16 SRAM    101,273 logic cells and 16 SRAM
+                                macros, fill and taps apart       macros, fill and taps apart
+standard-cell area              14,061.3 um²                      15,643.6 um²
+utilization                     52.4% at the floorplan, 53.2%     52.4% at the floorplan, 57.1%
+                                routed                            routed
+worst setup slack               +43.4 ps at SS, every mode and    +47.3 ps at SS, every mode and
+                                corner met                        corner met
+worst hold slack                +9.6 ps at FF, +18.1 ps at SS     +9.1 ps at FF, +24.3 ps at SS
+clock insertion, ``clk``        251.6 to 284.1 ps at SS, 32.4 ps  267.9 to 307.6 ps at SS, 39.6 ps
+                                of skew                           of skew
+static IR drop                  1.70% on VDD, 2.37% on VSS        1.87% on VDD, 2.75% on VSS
+power                           108.8 mW at SS on the workload    114.4 mW at SS on the workload
+                                run                               run
+energy of the workload run      5,486 nJ                          5,768 nJ
+==============================  ================================  ================================
 
-A hold ECO on the routed database gave every endpoint that held by less than 10 ps at
-FF in the flow's own timing a delay cell, 48 in all, every one on a scan link, so that
-the block keeps some margin for flat timing at the top.
+The hold ECO on the routed database first took out 651 hold cells that the extracted wires no
+longer needed, and then gave every endpoint that held by less than 10 ps at FF in the flow's own
+timing a delay cell, 17 in all (48 in release 1.0), so that the block keeps some margin for flat
+timing at the top.
