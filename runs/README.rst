@@ -42,7 +42,8 @@ E1   c5cbd37 [19]_  global route          -            -         -           -  
 E2   c5cbd37 [19]_  global route          +34.5        0         -           -         -       14,098 um2 [19]_   `C1 to R5 <c1_c2_r5_recovery.rst>`_
 E3   c5cbd37 [19]_  global route          -            -         -           -         -       14,097 um2 [19]_   `C1 to R5 <c1_c2_r5_recovery.rst>`_
 E4   c5cbd37 [19]_  global route          -            -         -           -         -       14,112 um2 [19]_   `C1 to R5 <c1_c2_r5_recovery.rst>`_
-R5   fe7e274        hold recovery, ECO    +43.4 [9]_   0         +9.6 [9]_   104 [5]_  0       14,061 um2 [16]_   `C1 to R5 <c1_c2_r5_recovery.rst>`_
+R5   fe7e274        hold recovery, ECO    +43.4 [9]_   0         +9.6 [9]_   104 [5]_  0       14,061 um2 [16]_   `R5, V3 <r5_v3_release.rst>`_
+V3   b13e5d9        release sign-off      +43.4 [9]_   0         +9.6 [9]_   104 [5]_  0       14,061 um2 [16]_   `R5, V3 <r5_v3_release.rst>`_
 ===  =============  ====================  ===========  ========  ==========  ========  ======  =================  =====================================
 
 .. [1] The synthesis tool's own estimate of the layout (wires, clock tree, port buffers). With ideal
