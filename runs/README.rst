@@ -44,6 +44,7 @@ E3   c5cbd37 [19]_  global route          -            -         -           -  
 E4   c5cbd37 [19]_  global route          -            -         -           -         -       14,112 um2 [19]_   `C1 to R5 <c1_c2_r5_recovery.rst>`_
 R5   fe7e274        hold recovery, ECO    +43.4 [9]_   0         +9.6 [9]_   104 [5]_  0       14,061 um2 [16]_   `R5, V3 <r5_v3_release.rst>`_
 V3   b13e5d9        release sign-off      +43.4 [9]_   0         +9.6 [9]_   104 [5]_  0       14,061 um2 [16]_   `R5, V3 <r5_v3_release.rst>`_
+D2   fe7e274        DRC, 4 draws [20]_    -            -         -           -         0       -                  `D2 <drc_coverage_r5.rst>`_
 ===  =============  ====================  ===========  ========  ==========  ========  ======  =================  =====================================
 
 .. [1] The synthesis tool's own estimate of the layout (wires, clock tree, port buffers). With ideal
@@ -84,3 +85,5 @@ V3   b13e5d9        release sign-off      +43.4 [9]_   0         +9.6 [9]_   104
 .. [19] From the floorplan of C2 with one setting changed, judged by the flow's own area of the
    placed and repaired cells at global routing. E2 is C2 with the power recovery added at global
    routing, which changed no cell, so its slack is C2's at global routing.
+.. [20] No marker outside the stock classes in 225 of the die's 429 windows, drawn by the sign-off
+   DRC with the default draw of the whole run on R5 and seeds 1 to 3.
