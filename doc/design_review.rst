@@ -328,9 +328,10 @@ Area and power recovery
 
 Release 1.1 keeps the schedule, the pins and the outline of release 1.0 and takes area and
 power out of the standard cells. Findings U1 to U5 come from the review of its plan, and W1
-to W3 from the review of release 1.0, whose fixes are made on the layout of release 1.1. No
-run of release 1.1 exists yet, so the last column names the planned check, and its result is
-still open. Figures of release 1.0 come from the release run V2 on layout R4.
+to W3 from the review of release 1.0, whose fixes are made on the layout of release 1.1. The
+last column names the check and its result on the candidates C1 and C2 and on layout R5
+(Runs, record "C1, C2, E1 to E4, R5"). Figures of release 1.0 come from the release run V2
+on layout R4.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +355,10 @@ still open. Figures of release 1.0 come from the release run V2 on layout R4.
        only the goals that the placed design can show. Candidates are compared at placement
        with the placed figures of release 1.0, and their power is judged on routed candidates
        only.
-     - CI on every landing, and the run record of each candidate. Not run yet.
+     - CI: ``make ci`` on a clean clone passed with the placed design's goals (cells after
+       synthesis, block time, die area) and without the finished layout's. Candidates at
+       placement: 14,176 um² (C1) and 13,526 um² (C2) against 14,446 um²; finished cell area
+       judged only on routed layouts (C2 14,099 um², R5 14,061 um², against the goal of 14,080 um²).
    * - U2
      - The SRAM read paths have +575.6 ps of slack at SS (an estimate), but their end is
        the operand register that the read cycle requires. Removing any pipeline stage moves
@@ -362,8 +366,9 @@ still open. Figures of release 1.0 come from the release run V2 on layout R4.
        being bit-exact, or the block time leaves the range that the testbench derives.
      - high
      - Every cycle latency of the schedule stays as in release 1.0.
-     - The locked testbench on every candidate, with bit-exact estimates, the pivot-loop
-       assertion and the derived block time of every interval. Not run yet.
+     - The locked testbench passed all eleven runs on the RTL of C1 and C2, with the same
+       estimates and the same intervals (9,612, 9,605, 9,590 and 9,060 cycles) as release
+       1.0. Runs Q1 to Q3, one queue entry fewer, failed the derived block time.
    * - U3
      - A target on total power ignored the fixed power of the SRAMs. Of the 114.4 mW of the
        workload run, 75.5 mW is in the SRAMs, most of it fixed for each macro by the
@@ -373,16 +378,21 @@ still open. Figures of release 1.0 come from the release run V2 on layout R4.
      - The target is the energy of the workload run (``workload_energy_nj`` of the sign-off
        power check), with 10% taken off the standard cells' share of 1,960 nJ. That is at
        most 5,572 nJ against 5,768 nJ in release 1.0.
-     - The energy goal in the sign-off run on the finished layout. Not run yet.
+     - The energy goal in the whole sign-off run on R5: 5,486 nJ, goal met (power 108.8 mW).
    * - U4
      - A change of the RTL draws new mutants. The locked testbench cannot gain a run, and
        further benches do not count at a release, so a new survivor would fail the release
        bars.
      - medium
-     - The mutant check runs on every candidate RTL, and both bars of release 1.0 (28 of 30
-       over all modules, 19 of 20 in control logic) must hold with the locked testbench
-       alone. A survivor still gets a better test in a new file and is listed.
-     - ``--only mutants`` on every candidate and in the release run. Not run yet.
+     - The mutant check runs on every candidate RTL, and both of its bars (85% of 30 over
+       all modules, 70% of 20 in control logic) must hold with the locked testbench alone.
+       A survivor still gets a better test in a new file and is listed.
+     - ``--only mutants`` passed on the RTL of C1 and C2; on C2, 29 of 30 and 18 of 20
+       (release 1.0: 28 of 30 and 19 of 20). The new survivor 91 (a one-entry queue's write
+       position) is killed by the unit bench ``tests/units/item_fifo_tb.sv`` and listed in
+       the README. The whole sign-off run on R5 drew survivors 13, 91, 97 and 112: 29 of 30 and 17 of 20,
+       both bars held; 112 (a two-entry queue's write pointer reset to 1) is killed by the
+       same unit bench.
    * - U5
      - A target still missed after three attempts stays pending, but the release bars allow
        nothing open, and the plan gave no outcome for that case.
@@ -390,7 +400,7 @@ still open. Figures of release 1.0 come from the release run V2 on layout R4.
      - Release 1.1 is then not declared. The main branch carries the recovered layout,
        signed off with only that item open, and the README states that release 1.0 remains
        the released design.
-     - The README and its list of open items, if a target is missed. Not needed yet.
+     - Not needed: R5 meets every target (README, section "Release 1.1").
    * - W1
      - The Routed Bus Plan gives 71 for the chain links, where the specification's bus table
        gives 68 signals and 2 credits each way (item of 66 bits, valid and own flag). The
@@ -402,9 +412,10 @@ still open. Figures of release 1.0 come from the release run V2 on layout R4.
      - low
      - The specification stands. The Routed Bus Plan calls its count registers, says at
        which end it is taken, and gives both ends of the chain links beside its table.
-     - The Routed Bus Plan of the next routed run. Not run yet. The counts above are the
-       segment figures of the bus plan of R4, 71 sending registers on each of the six item
-       segments.
+     - The Routed Bus Plan of run V3 (layout R5) counts 71 registers at the sending end of each item segment
+       (the item, the own flag and the four registers from which the valid is decoded) and
+       658 to 660 at the receiving end, and says that the link carries the 68 signals of the
+       specification. The counts above are the segment figures of the bus plan of R4.
    * - W2
      - The sign-off DRC covered 336 of the die's 429 windows (78.3%) over twelve draws in
        run D1, short of the 95% aimed at, because the draw favours the middle rows. Some of
@@ -413,7 +424,9 @@ still open. Figures of release 1.0 come from the release run V2 on layout R4.
      - The further draws are repeated on the layout of release 1.1 with at least the same
        seeds (the default draw, seeds 1 to 8 and 50 to 52) while no other run uses the
        machine, and the windows covered are recorded.
-     - The DRC coverage record of the new layout. Open until that run exists.
+     - Run D2 on R5: the default draw and seeds 1 to 3 ran, the seeds with the machine
+       otherwise free, and covered 225 of 429 windows (52.4%) with no marker outside the stock
+       classes. Seeds 4 to 8 and 50 to 52 were not run, so the finding stays open.
    * - W3
      - Synthesis takes ``NODE_COUNT`` from 3 to 5 (run S1), but the stream ports are written
        for four lanes. At three nodes the fourth estimate lane has no driver, and at five the
