@@ -37,8 +37,8 @@ credits and queues, differed from their random start states. ``block_size``, ``f
 ``layers`` are unchanged since release 1.0, whose whole runs passed this check; that no undecided
 register needed the random runs then is the likely difference, but it was not shown.
 
-The equivalence tool proves the synthesized netlist (``make eqcheck-synth``) and the placed netlist
-with its scan chains (``make eqcheck``) of R5 equal to the RTL, and the sign-off command's own equiv
+The equivalence tool proves the synthesized netlist (``make equivalence-synth``) and the placed netlist
+with its scan chains (``make equivalence``) of R5 equal to the RTL, and the sign-off command's own equiv
 check passed (final netlist against the synthesized one). The arrays were therefore listed under
 ``[[retimed]]`` in the sign-off configuration (commit ``b13e5d9``), as the check's note offers, with
 the reason; what they feed rests on the random runs. The RTL check alone was then run again on R5

@@ -117,13 +117,14 @@ reason = "released core reset, shown in STATUS.CORE_RESET"
 # multipliers of release 1.1 rest on its random runs. The RTL read of those runs names these
 # two-dimensional arrays with one flattened index, where the netlist keeps an index for each
 # dimension, so they find no partner and every register that they feed differs (run R5). They are
-# not moved: eqcheck proves the synthesized and the placed netlist equal to the RTL with them in
-# place (make eqcheck-synth, make eqcheck), and what they feed still rests on the random runs.
+# not moved: the equivalence check proves the synthesized and the placed netlist equal to the RTL
+# with them in place (make equivalence-synth, make equivalence), and what they feed still rests on
+# the random runs.
 [[retimed]]
 registers = ["g_node*.u_node.block_size", "g_node*.u_node.fold_gap", "g_node*.u_node.layers",
              "g_node*.u_node.g_forward_source.u_source.layers", "g_node*.u_node.g_back_source.u_source.layers",
              "g_node*.u_node.u_cmac.partial_re_1", "g_node*.u_node.u_cmac.partial_im_1"]
-reason = "two-dimensional arrays that the RTL read of the random runs names with flattened indices; equal by eqcheck"
+reason = "two-dimensional arrays that the RTL read of the random runs names with flattened indices; proved equal by the equivalence check"
 
 # scan
 [[inserted]]

@@ -24,7 +24,8 @@ on a clean checkout of commit `b13e5d9` rebuilt layout R5 from the sources to GD
 command with its release bars gave `SIGNOFF PASS ruhr_det: 30 passed` (not applicable: antenna,
 rebuilt, levels, faults), with nothing open. All 20 steps of the rebuild and the project's own checks
 passed ([runs/r5_v3_release.rst](runs/r5_v3_release.rst)). Later commits
-change only documents, run records and log excerpts. The figures below come from the whole
+change only documents, run records, log excerpts and the wording of one comment and one reason in
+the sign-off configuration. The figures below come from the whole
 sign-off run on R5 (`--record`, which renewed [runs/signoff.csv](runs/signoff.csv)) and from V3,
 which measured the same figures, at SS, 0.63 V, 100 C with 5% OCV and extracted parasitics, unless
 another run is named. Those of release 1.0 come from its release run V2. An excerpt of the report
