@@ -15,7 +15,7 @@ foreach macro $::env(SYNTH_MACROS) {
 # DFFASRHQNx1 stays for the reset synchronizer alone, which is checked after synthesis.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
 
-# registers as written
+# registers as written, and arrays under slang's names, as the sign-off RTL read gives them
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -29,7 +29,7 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
         lappend rtl_options -parameter $parameter
     }
 }
-read_rtl -top ruhr_det {*}$rtl_options $::env(SYNTH_RTL)
+read_rtl -top ruhr_det -arrays bits {*}$rtl_options $::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The test enable of each inferred gate is joined to scan_en when the flip-flops are swapped for scan.

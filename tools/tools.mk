@@ -27,12 +27,13 @@ synth: $(SYNTH_NETLIST)
 
 SYNTH_SDC_FILES := $(addprefix constraints/,flow.sdc clocks.sdc core.sdc fabric.sdc scan.sdc crossings.sdc)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl scripts/register_rows.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	SYNTH_DIR=$(@D) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_MACROS="$(SYNTH_MACROS)" \
 	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; rm -f $@; exit 1; }
+	tclsh scripts/register_rows.tcl $@ >> $(@D)/synth.log || { rm -f $@; exit 1; }
 	@grep -h 'FLOW-04[0-2]\]' $(@D)/synth.log >> $(@D)/synth_summary.txt
 	@cat $(@D)/synth_summary.txt
 
@@ -55,7 +56,7 @@ PLACED_NETLIST ?= $(BUILD)/flow/ruhr_det/placed.v
 
 define prove_equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
-	$(SYNTH_EXE) ref --top ruhr_det --threads $(TOOL_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	$(SYNTH_EXE) ref --top ruhr_det --names slang --threads $(TOOL_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
 		--remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 \
 		|| { tail -n 20 $(2)/ref.log; exit 1; }
 	EQUIV_THREADS=$(TOOL_THREADS) EQUIV_BUDGET_S=900 tclsh tools/equiv_job.tcl $(1) $(SYNTH_DIR)/synth_stages $(2) $(EQUIV_LIBS)
