@@ -42,6 +42,7 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/pdn_stacks.tcl
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/spare_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/first_place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/bus_layers.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/port_buffers.tcl

@@ -22,7 +22,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS := $(wildcard flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/stations.tcl flow/pdn.tcl flow/pdn_stacks.tcl)
-PLACE_SCRIPTS := $(wildcard flow/first_place.tcl flow/scan_stitch.tcl flow/bus_layers.tcl flow/port_buffers.tcl $(PNR_NET_LAYERS_TCL))
+PLACE_SCRIPTS := $(wildcard flow/spare_cells.tcl flow/first_place.tcl flow/scan_stitch.tcl flow/bus_layers.tcl flow/port_buffers.tcl $(PNR_NET_LAYERS_TCL))
 CTS_SCRIPTS := $(wildcard flow/clock_tree.tcl flow/cts.tcl flow/hold_repair.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/route_layers.tcl flow/hold_repair.tcl)
 ECO_SCRIPTS := $(wildcard flow/eco_hold.tcl flow/hold_recover.tcl)

@@ -71,6 +71,10 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
+    # spare flip-flops stay out of the chains, with their inputs tied
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {![$inst isPlaced]} {
         error "scan stitch: [$inst getName] is not placed, so the chains need a global placement first"
     }

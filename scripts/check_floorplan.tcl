@@ -382,9 +382,16 @@ foreach bterm [$block getBTerms] {
   result scan_chain [expr {$end ne "" && $flops <= $max_chain && [dict size $clocks] == 1 && [lindex [dict keys $clocks] 0] ne ""}] \
     "$name to [expr {$end eq "" ? "nowhere" : $end}]: $flops flip-flops on [dict keys $clocks]"
 }
+# Spare flip-flops have their inputs tied and stay out of the chains for later metal-only changes.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -392,7 +399,7 @@ if {$chain_count == 0} {
   puts "note  scan_chain: not stitched yet, $scan_flops scan flip-flops"
 } else {
   result scan_cover [expr {[dict size $chained] == $scan_flops}] \
-    "[dict size $chained] of $scan_flops scan flip-flops in $chain_count chains"
+    "[dict size $chained] of $scan_flops scan flip-flops in $chain_count chains, $spare_flops spare flip-flops left out"
 }
 
 if {$failures > 0} {

@@ -13,6 +13,7 @@ if {![regexp {input\s+\[(\d+):0\]\s+scan_in\s*;} $text -> msb]} {
 }
 set chain_count [expr {$msb + 1}]
 set scan_flops {}
+set spare_flops {}
 set scan_input {}
 set drivers {}
 foreach {match master name body} [regexp -all -inline {\n\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);} $text] {
@@ -21,7 +22,10 @@ foreach {match master name body} [regexp -all -inline {\n\s*(\w+)\s+(\\\S+|\w+)\
     foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
         dict set pins $pin [string trim [string map {\\ {}} $net]]
     }
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [string match spare_* $name]} {
+        # Spare flip-flops have their inputs tied and stay out of the chains for later metal-only changes.
+        lappend spare_flops $name
+    } elseif {[string match SDFH* $master]} {
         dict set scan_flops $name 0
         dict set scan_input $name [dict get $pins SI]
         dict set drivers [dict get $pins QN] [list flop $name]
@@ -130,3 +134,4 @@ set channel [open $output w]
 puts $channel [join $records \n]
 close $channel
 puts "scan shift: $chain_count chains, $flop_count flip-flops, longest $longest"
+puts "scan shift: [llength $spare_flops] spare flip-flops left out, as they are tied and on no chain"
