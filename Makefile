@@ -15,6 +15,7 @@ all: place
 -include flow/timing_report.mk
 -include flow/pictures.mk
 -include flow/area_report.mk
+-include flow/eco.mk
 
 # reference model and its test inputs
 cases:

@@ -200,6 +200,8 @@ offset  name        access  reset value     fields
 0x10    ERRORS      R/W1C   0x0000_0000     [0] GRAM_FRAMING, [1] MF_FRAMING, [2] PIVOT
 0x14    ACTIVE      R       0x0000_9010     [4:0] K, [15:8] B last acknowledged by the core
 0x18    ID          R       0x5244_4554     constant
+0x1C    REVISION    R       0x0000_0102     [15:8] major, [7:0] minor release number,
+                                            added in release 1.2 by metal ECO
 ======  ==========  ======  ==============  ===============================================
 
 Bits not listed read as 0. STATUS.CORE_RESET is 1 while the core domain is in reset, seen
@@ -210,6 +212,11 @@ write at that time gets ERROR. The ERRORS bits are sticky and are cleared by wri
 The error events of a block occur before its last estimate beat, and its bits are set in
 ERRORS no later than 32 ``hclk`` cycles after that beat. In the control plane's unit
 testbench an event showed in ERRORS within 6 ``hclk`` cycles of its pulse.
+
+REVISION was added in release 1.2 by a metal-only ECO, which changed only the address
+decode and the read data of the register file. In releases 1.0 and 1.1 offset 0x1C is
+unmapped and every transfer to it gets ERROR. ID is unchanged, and the offsets from 0x20
+up are unmapped.
 
 Transfers
 ---------
@@ -231,8 +238,10 @@ transfer                                               response
 =====================================================  ===========================
 ``ahb_hsize`` other than 2 (32 bits), read or write    ERROR
 ``ahb_haddr[1:0]`` not zero                            ERROR
-``ahb_haddr[11:0]`` above 0x18                         ERROR
+``ahb_haddr[11:0]`` above 0x1C                         ERROR
 write to STATUS, ACTIVE or ID                          ERROR
+write to REVISION (added in release 1.2, metal ECO)    ERROR
+read of REVISION (added in release 1.2, metal ECO)     OKAY
 write to LAYERS of a value outside 1 to 16             ERROR, old value kept
 write to BLOCK_SIZE of a value outside 1 to 144        ERROR, old value kept
 write to COMMIT with bit 0 set while COMMIT_PENDING    ERROR, nothing sent
