@@ -33,7 +33,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl scripts/regist
 	SYNTH_DIR=$(@D) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_MACROS="$(SYNTH_MACROS)" \
 	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; rm -f $@; exit 1; }
-	tclsh scripts/register_rows.tcl $@ >> $(@D)/synth.log || { rm -f $@; exit 1; }
+	tclsh scripts/register_rows.tcl $@ $(@D)/synth_stages >> $(@D)/synth.log || { rm -f $@; exit 1; }
 	@grep -h 'FLOW-04[0-2]\]' $(@D)/synth.log >> $(@D)/synth_summary.txt
 	@cat $(@D)/synth_summary.txt
 
