@@ -70,3 +70,10 @@ frozen-run: $(FLOW_OUTPUT)/final.def $(FLOW_OUTPUT)/final.gds release-start
 	signoff run $(SIGNOFF_CONFIG) --only frozen -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/frozen
 	python3 -c 'import json, sys; status = json.load(open(sys.argv[1]))["checks"]["frozen"]["status"]; \
 		print("frozen check of the base:", status); sys.exit(status != "pass")' $(BUILD)/signoff/frozen/report.json
+
+# the spare-cell map of the placed base, committed for later metal-only changes
+SPARE_MAP ?= doc/spare_cell_map.tsv
+.PHONY: spare-map
+spare-map: $(PLACED_DEF)
+	SPARE_DEF=$(abspath $(PLACED_DEF)) SPARE_MAP=$(abspath $(SPARE_MAP)) \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/spare_map.tcl RUN_LOG_NAME_STEM=spare_map

@@ -136,6 +136,7 @@ NODE_GROUP_ORDER = ['item queues', 'CMAC', 'scaler', 'bank pipelines', 'control'
 # cells that the layout added, by instance name and master, first match wins
 ADDED_CLASSES = [
     # class, instance pattern, master pattern
+    ('spare cells', r'spare_\d+_', None),
     ('clock tree', r'clkbuf_', None),
     ('port buffers', r'(input|output)\d+$', None),
     ('hold buffers', r'hold\d+$', None),
@@ -147,7 +148,7 @@ ADDED_CLASSES = [
     ('other', r'', None),
 ]
 
-ADDED_CLASS_ORDER = ['clock tree', 'port buffers', 'hold buffers', 'repair buffers', 'restructured gates',
+ADDED_CLASS_ORDER = ['spare cells', 'clock tree', 'port buffers', 'hold buffers', 'repair buffers', 'restructured gates',
                      'tie cells', 'other']
 
 PHYSICAL_MASTERS = re.compile(r'(FILLER|TAPCELL|DECAP)')
@@ -1777,7 +1778,8 @@ def read_power(path, design):
     return rows
 
 
-POWER_CLASSES = ['SRAM macros', 'clock tree and clock gates', 'registers', 'logic', 'fill, tap and decap']
+POWER_CLASSES = ['SRAM macros', 'clock tree and clock gates', 'registers', 'logic', 'spare cells',
+                 'fill, tap and decap']
 
 
 def power_section(path, analysis):
@@ -1795,7 +1797,9 @@ def power_section(path, analysis):
         else:
             unit, group, _ = analysis.unit_of(instance)
             kind = design.kinds[instance]
-            if kind == MACRO:
+            if re.match(r'spare_\d+_', design.names[instance]):
+                label = 'spare cells'
+            elif kind == MACRO:
                 label = 'SRAM macros'
             elif kind == CLOCK_GATE or (kind == LOGIC and any(net in clock_nets for net in design.outputs[instance])):
                 label = 'clock tree and clock gates'
