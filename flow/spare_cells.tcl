@@ -143,7 +143,7 @@ for {set grid_row 0} {$grid_row < $island_rows} {incr grid_row} {
       incr placed_cells
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
           continue
         }
         if {$kind eq "tie_low" && [$mterm getName] eq "L"} {
