@@ -68,8 +68,8 @@ reason = "configuration request, four-phase handshake from the fabric to the cor
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control_plane.u_config_crossing.hold_*"]
-reason = "layer count and block size, held from the request until the acknowledge returns and captured on the synchronized request"
+from = ["u_control_plane.u_config_crossing.sent_*"]
+reason = "layer count and block size, held from the request until the acknowledge returns and captured on the synchronized request (the registers take the names of their output ports)"
 
 [[crossing]]
 scheme = "synchroniser"
