@@ -34,3 +34,15 @@ read-path-report:
 		grep -h '^read path report: ' $(READ_PATH_DIR)/read_path_report.log || tail -n 20 $(READ_PATH_DIR)/read_path_report.log; \
 		[ $$status -eq 0 ] && grep -q '^read path report: done' $(READ_PATH_DIR)/read_path_report.log \
 		&& cat $(READ_PATH_DIR)/read_paths.txt
+
+# no timed path from or to a port passes through an SRAM pin, on the finished netlist and the same parasitics
+.PHONY: port-sram-paths
+port-sram-paths:
+	@mkdir -p $(READ_PATH_DIR)
+	PORT_SRAM_LIBS="$(READ_PATH_LIBS)" PORT_SRAM_NETLIST=$(abspath $(READ_PATH_NETLIST)) \
+	PORT_SRAM_SPEF=$(abspath $(READ_PATH_PARASITICS)/$(READ_PATH_CORNER).spef) \
+	PORT_SRAM_SDC=$(PROJECT_ROOT)/constraints/views.sdc PORT_SRAM_REPORT=$(abspath $(READ_PATH_DIR)/port_sram_paths.txt) \
+	sta -no_init -no_splash -threads $(READ_PATH_THREADS) -exit scripts/port_sram_paths.tcl \
+		> $(READ_PATH_DIR)/port_sram_paths.log 2>&1; status=$$?; \
+		grep -h '^port sram paths: ' $(READ_PATH_DIR)/port_sram_paths.log || tail -n 20 $(READ_PATH_DIR)/port_sram_paths.log; \
+		[ $$status -eq 0 ] && tail -n 1 $(READ_PATH_DIR)/port_sram_paths.log | grep -q '^port sram paths: PASS'

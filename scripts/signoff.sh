@@ -72,6 +72,7 @@ step pass-through-proof make "${eco_layout[@]}" pass-through-proof CHECK_NETLIST
 step vt-share make "${eco_layout[@]}" vt-share
 step clock-report make "${eco_layout[@]}" clock-report
 step read-path-report make "${eco_layout[@]}" read-path-report
+step port-sram-paths make "${eco_layout[@]}" port-sram-paths
 step bus-plan make "${eco_layout[@]}" bus-plan BUS_PLAN_RUN="${RUN_NAME:-signoff}"
 step views make "${eco_layout[@]}" views
 step checks-selftest make checks-selftest
