@@ -746,7 +746,8 @@ chain count was fixed after run S1, whose 20,260 flip-flops do not fit into 11 c
 800 on ``clk``. In runs P6 and R3 the chains hold all 20,392 scan flip-flops, at most 656 in one
 chain, and in run R5 all 19,698, at most 633 in one chain.
 
-Only the two flip-flops of ``reset_sync`` stay out of the chains. A chain never ends on
+Only the two flip-flops of ``reset_sync`` and the 88 spare flip-flops of release 1.2 (section
+"Spare cells") stay out of the chains. A chain never ends on
 the first stage of a synchronizer, because the load of the scan output would then sit on
 that stage beside the second one. The pass-through stations are scan flip-flops without
 reset or enable, and their two-cycle proof is made with ``scan_en`` = 0. The test enable
@@ -1000,6 +1001,51 @@ Synthesis maps to LVT cells only, and repair keeps to them. ``make vt-share`` co
 cells of the finished DEF by flavour, leaving out macros and physical cells (fill, taps,
 decaps), and fails above the limit.
 
+Spare cells
+===========
+
+From release 1.2 the base layers hold spare cells, so that a fix after tape-out needs new metal
+masks only. ``flow/spare_cells.tcl`` places 44 islands before global placement, on a grid of 11
+columns and 4 rows over the core. Each island takes the free stretch of a row nearest to its grid
+point, within 12 um of it, so the islands between the south banks stand a little off the grid.
+The farthest point of the rows lies 27.7 um from an island (``make spare-map``, run B2), within
+the aim of about 40 um, and the control plane below the north edge has islands 34 to 43 at
+hand.
+
+===================  =====  ==========================================================
+cell                 count  use
+===================  =====  ==========================================================
+``INVx1``            3      inverters, one of them for the select of a multiplexer
+``NAND2x1``          2
+``NOR2x1``           2
+``AND2x2``           2
+``OR2x2``            2
+``AOI22x1``          1      also a NOR2, with its second inputs on the tie-high net
+``OAI22x1``          1      also a NAND2, with its second inputs on the tie-low net
+``XOR2x2``           1
+``BUFx2``            1
+``AO22x1``           1      with an inverter, a multiplexer, which the kit lacks
+``SDFHx1``           2      the design's own scan flip-flop
+``TIEHIx1``          1      output open until a change needs a 1
+``TIELOx1``          1      holds every input of the island
+===================  =====  ==========================================================
+
+The islands' 880 cells are LVT, fixed, named ``spare_NN_KIND_N`` by island, and have every
+input on the island's tie-low net and every output open. The spare flip-flops are clocked by
+``clk`` and take part in the clock tree, so that a change can use them as they stand. The core
+domain holds all but 82 of the block's flip-flops, and a change in the fabric domain moves a
+spare's clock pin to the nearest ``hclk`` leaf net. They are left out of the scan chains.
+``doc/spare_cell_map.tsv`` gives every spare cell with its place and island, written from the
+placed design.
+
+A metal-only change follows the ECO rule of the requirements. The RTL and the testbench of the
+main tree stay as they are, the change is a patch in ``eco/`` that make applies to a copy of the
+tree, and a script on the finished base database (``flow/eco_revision.tcl`` for the first one)
+builds the change from spare gates, routes only the nets it changes, and extracts and times the
+block. No cell is added, removed or moved, which the ECO's sign-off configuration checks against
+the base (``base_layers``, ``pins``, ``pin_order``, ``outline``). The REVISION register of
+release 1.2 took 22 spare gates of islands 27, 37, 38 and 39 and changed 52 nets (run K1).
+
 RTL freeze
 ==========
 
@@ -1039,3 +1085,8 @@ The eleven bench runs give the same estimates and the same block times as releas
 changed RTL (runs C1 and C2). The pins and the outline are compared with release 1.0 by the
 sign-off command's frozen check, against a placement rebuilt from commit ``1363d67``. The
 landing checks run the coverage check of the sign-off command on every landing.
+
+Release 1.2 keeps the RTL of release 1.1 in the main tree. Its REVISION register is the patch
+``eco/revision.patch``, which changes only the address decode and the read data of
+``register_file`` and adds no flip-flop, and is built by the metal-only ECO of section "Spare
+cells".
