@@ -65,7 +65,7 @@ signoff:
 clean:
 	rm -rf $(BUILD)/*
 
-# the README's picture, from the finished layout
+# the README's picture, from the ECO's finished layout
 doc/images/routed.png: scripts/shrink_png.py
-	$(MAKE) layout-picture LAYOUT_DEF=$(FLOW_OUTPUT)/final.def LAYOUT_PNG=$(FLOW_OUTPUT)/routed.png
-	python3 scripts/shrink_png.py $(FLOW_OUTPUT)/routed.png $@ 600
+	$(MAKE) layout-picture LAYOUT_DEF=$(REVISION_OUTPUT)/final.def LAYOUT_PNG=$(REVISION_OUTPUT)/routed.png
+	python3 scripts/shrink_png.py $(REVISION_OUTPUT)/routed.png $@ 600
