@@ -64,7 +64,7 @@ Why it grew
 
 Three changes of release 1.1 reach the layout before global routing: the netlist of C2, the scan
 order by clock gate (commit ``7b91217``, with the unused ties removed by ``655c8da``), and hold
-repair with the kit's delay cells alone (``798a7c1``). The trials G1 to G3 take the sources of R5
+repair with the kit's delay cells alone (``798a7c1``). The trials T2 to T4 take the sources of R5
 and change one of them. The hold cells are those inserted after the tree and at global routing,
 both routes are given in tracks over the reserves, and the corner is x < 13 um, y < 12 um.
 
@@ -72,18 +72,18 @@ both routes are given in tracks over the reserves, and the corner is x < 13 um, 
 run  netlist              scan order     hold repair  hold cells       first route  final route   corner
 ===  ===================  =============  ===========  ===============  ===========  ============  ======
 R4   release 1.0          by location    buffers      9,808 and 1,869  3            3 on 3 edges  2
-G1   C2, placement of R5  by clock gate  buffers      6,058 and 1,699  139          257 on 224    202
-G2   C2                   by location    delay cells  7,654 and 2,775  28           35 on 35      34
-G3   release 1.0          by clock gate  delay cells  3,266 and 1,385  46           53 on 53      52
+T2   C2, placement of R5  by clock gate  buffers      6,058 and 1,699  139          257 on 224    202
+T3   C2                   by location    delay cells  7,654 and 2,775  28           35 on 35      34
+T4   release 1.0          by clock gate  delay cells  3,266 and 1,385  46           53 on 53      52
 R5   C2                   by clock gate  delay cells  3,232 and 1,523  118          104 on 102    103
 ===  ===================  =============  ===========  ===============  ===========  ============  ======
 
-The delay cells are not the cause. With the hold repair of release 1.0 on R5's placement (G1) the
+The delay cells are not the cause. With the hold repair of release 1.0 on R5's placement (T2) the
 overflow more than doubles, all of it in the west column. The scan order by clock gate is the
-larger part. On C2's netlist the order of release 1.0 (G2) leaves 35 of the 104 tracks, 34 of them
-in the corner. The netlist of C2 adds to it, since with R5's flow the netlist of release 1.0 (G3)
+larger part. On C2's netlist the order of release 1.0 (T3) leaves 35 of the 104 tracks, 34 of them
+in the corner. The netlist of C2 adds to it, since with R5's flow the netlist of release 1.0 (T4)
 ends at 53 tracks, 52 of them in the corner. Going back to the old order is no fix, because the
-tree of G2 needs 7,654 hold cells in place of 3,232, which is what the new order was made to save.
+tree of T3 needs 7,654 hold cells in place of 3,232, which is what the new order was made to save.
 
 The extra use is vertical. West of x = 12.54 um the route guides of R4 cross the line y = 9.69 um
 474 times on M3, M5 and M7, 69 of them on ``pass_in`` nets, and those of R5 540 times, 108 of them
@@ -135,12 +135,12 @@ those of ``fe7e274``) took R5's placement through the same stages with ``make gl
 FLOW_THREADS=4`` and wrote a global-route database with the same checksum as R5's. The trials ran
 in the same way in copies of R5's sources:
 
-- G1: ``flow/clock_tree.tcl``, ``flow/cts.tcl`` and ``flow/route_layers.tcl`` of commit
+- T2: ``flow/clock_tree.tcl``, ``flow/cts.tcl`` and ``flow/route_layers.tcl`` of commit
   ``1363d67``, without ``flow/hold_repair.tcl``, from R5's ``3_place.odb``
   (``make global-route FLOW_THREADS=4 -o $PWD/build/flow/results/asap7/ruhr_det/base/3_place.odb``).
-- G2: ``flow/scan_stitch.tcl`` of commit ``1363d67``, from R5's ``2_floorplan.odb`` (``-o`` on that
+- T3: ``flow/scan_stitch.tcl`` of commit ``1363d67``, from R5's ``2_floorplan.odb`` (``-o`` on that
   file in place of ``3_place.odb``).
-- G3: the synthesized netlist of release 1.0 (``build/release_1_0/src/build/flow/ruhr_det/synth.v``)
+- T4: the synthesized netlist of release 1.0 (``build/release_1_0/src/build/flow/ruhr_det/synth.v``)
   as ``build/flow/ruhr_det/synth.v``, from the floorplan on (``make global-route FLOW_THREADS=4``).
 
 The edges, their layers and the crossings of y = 9.69 um come from the congestion report and the

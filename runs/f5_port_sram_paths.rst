@@ -110,4 +110,5 @@ Only the ``func`` mode of the timing models and the SS corner were searched, not
 not the fast corner. Paths without constraints, such as those from ports that ``func`` leaves
 untimed (``scan_en`` and the ignored AHB inputs), are not searched. The release run V3 rebuilt R5's
 finished DEF with the same checksum, so the result stands for V3. R4 was not checked again with
-this script, and the script is not part of ``make signoff``.
+this script. ``make port-sram-paths`` runs it with these inputs, and ``make signoff`` runs it on the
+ECO's layout of release 1.2 (runs V4 and K1, record "V4").
