@@ -9,7 +9,9 @@ D1 to D12 were made during the design, by its runs and checks. Each fix is part 
 Ruhr-DET Specification, the Ruhr-DET Interface Specification, the RTL, the testbench or the
 layout flow. Section "Area and power recovery" holds the review of release 1.1, which
 recovers area and power at the outline and pins of release 1.0 (U1 to U5), together with
-three findings of the review of release 1.0 (W1 to W3).
+three findings of the review of release 1.0 (W1 to W3). Section "Spare cells and metal-only
+ECO" holds the review of release 1.2 (G1 to G5) and five findings of the review of release 1.1
+(F1 to F5).
 
 Plan and design
 ===============
@@ -435,3 +437,105 @@ on layout R4.
      - None. Only four nodes are built (Ruhr-DET Specification, section "Data
        distribution"), and this release keeps them.
      - None (open).
+
+Spare cells and metal-only ECO
+==============================
+
+Release 1.2 puts spare cells into the base layers of release 1.1 and adds a read-only REVISION
+register by an ECO that changes only metal. Findings F1 to F5 come from the review of release
+1.1, and G1 to G5 from the review of this job's plan. The last column names the check and its
+result on the base layout B2, the ECO layout K1 and the release run V4 (Runs, records "S6 to S9,
+B1, B2, K1" and "V4").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The sign-off RTL check listed ``block_size``, ``fold_gap``, ``layers`` and the CMACs'
+       ``partial_re_1`` and ``partial_im_1`` under ``[[retimed]]``, although synthesis did not
+       move them. Its random runs name these arrays with one flattened index, the netlist named
+       them with one index a dimension, and a retiming entry takes their next states out of the
+       comparison.
+     - medium
+     - Synthesis reads the RTL with slang's array names, and a naming step renames the second
+       rows of the fold gaps and scaled-word pointers, which synthesis joins to the first rows,
+       in the netlist and in its register records. ``[[retimed]]`` is gone.
+     - The RTL check passes with no ``[[retimed]]`` entry on B1, B2 and K1; only the
+       restructured products rest on random cycles (1,137 of 60,759 points on B2, 1,135 on
+       K1, against 3,696 of 58,521 on R5). The equivalence proofs of the synthesized, placed
+       and ECO netlists pass with the renamed records (runs S6 to S9, K1).
+   * - F2
+     - The sign-off DRC covered 225 of the 429 windows of R5 in four draws, against 336 on R4,
+       and seeds 4 to 8 and 50 to 52 were not run.
+     - medium
+     - Seeds 1 to 8 and 50 to 52 and further draws run on the release layout, rebuilt from the
+       release commit, with nothing else on the machine, in a session of their own (G1).
+     - Not run in this release's session (open): the whole runs and the release run took the
+       machine time. The default draw of K1 and V4 is recorded.
+   * - F3
+     - Mutant 112 drops the first item that node 3's vector input queue puts into its ring
+       after a reset, and no bench run shows it.
+     - low
+     - Traced: no bench run writes the ring of any node's vector input queue. Nodes 0 to 2 can
+       never write it, node 3 needs three back own issues in a row before a beat, which the
+       bench never brings. Neither the depth nor the bench is wrong.
+     - Runs, record "F3" (eleven runs with monitors, the mutant reproduced); the item queue
+       unit bench catches mutant 112.
+   * - F4
+     - The global route of R5 ended 104 tracks over the layer reserves on 102 edges, against 3
+       on R4.
+     - low
+     - Located and explained: 103 of the 104 tracks lie in the south-west corner, at the west
+       station's fence and node 3's forward bank. The scan order by clock gate is the larger
+       cause, and reverting it would more than double the hold cells. The pass-through kept
+       its M6 tracks.
+     - Runs, record "F4" (R4 and R5 rebuilt, three crossed variants); B2 ends its global route
+       97 tracks over the reserves on 91 edges, with no violation after detailed routing.
+   * - F5
+     - The check of R4 that no port path passes through an SRAM pin was not repeated on R5.
+     - medium
+     - The check is a script of its own (``make port-sram-paths``), and ``make signoff`` runs it
+       on the ECO layout.
+     - R5 passes (Runs, record "F5"), and so does the release layout in V4.
+   * - G1
+     - A whole run of the base, a whole run of the ECO, the release run and eleven DRC draws
+       do not fit one session, and DRC draws beside a release run once stopped it.
+     - high
+     - The order is the naming fix, the base, the ECO, the release run, and the DRC draws go to
+       a session of their own on the release layout rebuilt from its commit.
+     - The run records of B2, K1 and V4; the DRC draws stay open (F2).
+   * - G2
+     - The release bars take no single check, so the base's frozen check against release 1.0
+       needs a call of its own, and ``--release`` with ``--only frozen`` is refused.
+     - medium
+     - ``make signoff`` at a release runs the base's configuration with ``--only frozen`` and
+       without the bars (PARTIAL), and fails unless its frozen check passes; the ECO's
+       configuration runs in full with the bars.
+     - The release run V4.
+   * - G3
+     - The control plane's unit bench expects ERROR at word 7 (0x1C), which reads OKAY after
+       the ECO, and nothing ran the unit benches on the patched copy.
+     - medium
+     - The patch starts that loop at word 8 and keeps a refused write at 0x1C. CI and ``make
+       signoff`` run both unit benches on the patched copy.
+     - CI on every landing (``eco-unit-tests``, ``eco-signoff-sources``) and the release run V4.
+       The patched benches fail on the unpatched RTL.
+   * - G4
+     - An RTL change for F1 would change the frozen design's RTL, and a 'tool:' row for it
+       would fail the release bars without an outcome.
+     - medium
+     - The names agree by synthesis alone. A 'tool:' row would let the release go on from the
+       signed-off layouts, with the README saying that it is not signed off on that item.
+     - The RTL check of B2's whole run passes, so no 'tool:' row is needed.
+   * - G5
+     - The spare islands named MUX2, which the kit's LVT library lacks.
+     - low
+     - AO22 with an inverter stands in.
+     - The spare-cell map (``doc/spare_cell_map.tsv``): every island holds an AO22 and three
+       inverters.
