@@ -187,7 +187,10 @@ DRC                                    0 outside the stock         0
                                        classes, router 0
 =====================================  ==========================  ==========================
 
-The 880 spare cells take 101.4 um² by their outlines (2.30 um² an island), inside the 220 um²
+The area and power report of K1 (``make area-report`` with the ECO's netlist and the power of its
+sign-off run) counts the spare cells as a unit and a class of their own: 880 cells, 101.4 um² or
+0.7% of the standard-cell area, and 0.098 mW, 0.2% of the instance power that the report reads
+from the sign-off run, 0.090 mW of it internal power. The 880 spare cells take 101.4 um² by their outlines (2.30 um² an island), inside the 220 um²
 that the goal of release 1.2 allows them. The standard-cell area is 116.5 um² above R5's, the
 rest of it in the repairs of a layout placed around the islands, and stays under its goal of
 14,300 um². The energy is 2 nJ above R5's and stays under 5,572 nJ. The difference was not broken

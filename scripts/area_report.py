@@ -115,6 +115,7 @@ TOP_LEVEL = [
     (r'u_info_station\.', 'stations', station_groups('block information')),
     (r'(u_command_station|u_freed_station)\.', 'stations', station_groups('command and freed flags')),
     (r'u_pass_(west|east)\.', 'pass-through', [('pass-through', 'pass-through stations', r'')]),
+    (r'spare_\d+_', 'spare cells', [('spare cells', 'spare islands', r'')]),
 ]
 
 # output ports, matched on the port name without its bit index
@@ -129,7 +130,7 @@ OUTPUT_PORTS = [
 NO_LOAD = ('(drives nothing)', '(drives nothing)', 'cells without loads')
 
 UNIT_ORDER = ['node 0', 'node 1', 'node 2', 'node 3', 'head', 'input unit', 'output unit',
-              'control plane', 'stations', 'pass-through', 'scan ports', NO_LOAD[0]]
+              'control plane', 'stations', 'pass-through', 'spare cells', 'scan ports', NO_LOAD[0]]
 
 NODE_GROUP_ORDER = ['item queues', 'CMAC', 'scaler', 'bank pipelines', 'control']
 
