@@ -93,10 +93,11 @@ proc trace_back {net} {
         if {[regexp {^SDFH} $master] && $pin eq "QN"} {
             return [list flop $instance $inversions $cells]
         }
-        if {![regexp {^(BUF|HB|INV)} $master] || ![dict exists $pins $instance A]} {
+        # Timing repair also drives the scan enable's tree with the kit's clock inverters (CKINVDC).
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master] || ![dict exists $pins $instance A]} {
             return [list $master $instance $inversions $cells]
         }
-        if {[string match INV* $master]} {
+        if {[regexp {^(INV|CKINV)} $master]} {
             incr inversions
         }
         lappend cells $instance
