@@ -8,7 +8,38 @@ west, and carries the FFT cluster's antenna-sample bus across from west to east.
 ports, registers and stream rules are defined in the Ruhr-DET Interface Specification,
 and the arithmetic, floorplan and bus plan in the Ruhr-DET Specification.
 
-INTEG_RELEASE
+Changes for integration in release 1.2
+======================================
+
+Release 1.2 is release 1.1 with spare cells in its base layers and a read-only REVISION
+register, which a metal-only ECO added on that base (Runs, record "S6 to S9, B1, B2, K1"). For
+the chip:
+
+- REVISION at offset 0x1C reads 0x0000_0102: bits 15 to 8 give the major release (1) and bits
+  7 to 0 the minor one (2). A write to it gets ERROR. In releases 1.0 and 1.1 every transfer to
+  0x1C gets ERROR, so software tells the releases apart by a read of 0x1C. ID is unchanged, and
+  the offsets from 0x20 up stay unmapped (Ruhr-DET Interface Specification, section "Registers").
+- The base layers hold 880 spare cells in 44 islands for later metal-only changes (section
+  "Metal-only changes"). Their inputs are tied, their outputs open, and their 88 flip-flops are
+  clocked by ``clk`` and stay out of the scan chains.
+- Nothing changes at the pins or the outline. The base's frozen check against release 1.0 placed
+  again from its commit, and the ECO's frozen check against the base, found no change of the
+  pins, the pin order or the outline, so the abstract of release 1.0 stays valid.
+- The GDS, the netlist, the parasitics and the timing models are new and replace those of
+  release 1.1. The port budgets, the arcs and the ports without an arc are the same, and the
+  abstract that ``make views`` writes (``ruhr_det.lef``) is byte for byte that of release 1.1 (V4
+  against R5).
+- The clock arrives about 13 ps later at the registers (section "Clocks"), so the chip's clock
+  tree must be balanced again against the new timing models.
+- The scan chains keep their count, lengths and polarities, but not the order of their
+  flip-flops, so the chip's test patterns must be written again (section "Scan").
+- The power of the workload run stays at 108.8 mW and its energy at 5,488 nJ (5,486 nJ in release
+  1.1). The static IR drop is 1.70% on VDD and 2.36% on VSS.
+
+Unless another run is named, the figures in these notes come from the ECO's layout K1 of release
+1.2, from its whole sign-off run, or from the release run V4, which rebuilt the same layout from
+a clean checkout and wrote the hand-off views from it. Older figures name their run: R5 is the
+layout of release 1.1 and R4 that of release 1.0.
 
 Changes for integration in release 1.1
 ======================================
@@ -30,9 +61,39 @@ C2, E1 to E4, R5"). For the chip:
 - The scan chains keep their count, ports and limit, but their lengths and polarities change
   (section "Scan").
 
-Unless another run is named, the figures in these notes come from layout R5 of release 1.1,
-from its whole sign-off run, or from the hand-off views that ``make views`` writes from its
-routed database; figures of release 1.0 come from layout R4 and its runs (R4 and V2).
+Figures of release 1.1 come from layout R5, its whole sign-off run and its hand-off views, and
+figures of release 1.0 from layout R4 and its runs (R4 and V2).
+
+Metal-only changes
+==================
+
+A later fix that the spare cells can hold is made as release 1.2 made the REVISION register, on
+the finished database of the release and with new metal masks only:
+
+1. The change to the RTL and to the testbench is a patch in ``eco/``. ``make eco-copy`` copies the
+   tree to ``build/eco/src`` and applies it, and ``make eco-unit-tests``, ``make eco-bench`` and
+   ``make eco-synth`` run the unit benches, the testbench and synthesis on that copy. The main
+   tree's RTL, testbench and scripts stay those of the release, so that make rebuilds its
+   database.
+2. ``doc/spare_cell_map.tsv`` lists every spare cell with its cell, place and island (written by
+   ``make spare-map`` from the placed design). Each island holds three INVx1, two each of
+   NAND2x1, NOR2x1, AND2x2 and OR2x2, one each of AOI22x1, OAI22x1, XOR2x2, BUFx2 and AO22x1, two
+   SDFHx1, and a TIEHIx1 and a TIELOx1. Every input of an island is on its tie-low net.
+3. A script on the finished database, run by make as a stage of its own, takes the gates from
+   the islands nearest the logic that changes, moves their inputs from the tie-low net to the
+   nets of the change, routes only the changed nets again, and extracts and times the block.
+   ``flow/eco_revision.tcl`` (``make eco-final``) is the pattern: it writes its database as a
+   flow variant of its own, whose final stage writes the GDS, the netlist and the parasitics.
+4. The change has its own sign-off configuration with the block's limits, the patched copy's
+   RTL and bench, and a ``[frozen]`` table against the finished base that keeps ``base_layers``,
+   ``pins``, ``pin_order`` and ``outline`` (``signoff/ruhr_det_eco.toml``). Its equivalence and RTL
+   checks compare the ECO's netlist with the synthesis of the patched RTL and with that RTL, so
+   ``make eco-equivalence`` proves the pair first.
+
+No cell is added, removed or moved. The REVISION register took 22 of the 880 spare cells, all
+from the four islands nearest the register file (27, 37, 38 and 39), and changed 52 nets (run
+K1). The islands of the control plane below the north edge (33 to 43) keep 199 of their 220
+cells.
 
 Hand-off views
 ==============
@@ -198,19 +259,21 @@ clock tree must deliver ``clk`` and ``hclk`` to the block's pins earlier by the 
 insertion delay.
 
 =====================================  ==============  ==============  ==============  ==============  =======================
-figure                                 R5, SS (ps)     R5, FF (ps)     R4, SS (ps)     R4, FF (ps)     source
+figure                                 V4, SS (ps)     V4, FF (ps)     R5, SS (ps)     R5, FF (ps)     source
 =====================================  ==============  ==============  ==============  ==============  =======================
-``clk`` mean arrival at registers      266.9           157.9           283.6           165.9           ``make clock-report``
-``clk`` arrival, earliest to latest    251.6 to 284.1  147.4 to 170.8  267.9 to 307.6  155.9 to 184.1  ``make clock-report``
-``hclk`` mean arrival at registers     68.0            39.7            68.6            39.4            ``make clock-report``
-``clk`` tree path in the model         232.3 to 280.1  137.6 to 168.9  250.4 to 308.9  147.4 to 184.9  timing models
-``hclk`` tree path in the model        50.7 to 55.4    31.2 to 34.4    51.7 to 55.5    31.4 to 33.5    timing models
+``clk`` mean arrival at registers      280.0           163.0           266.9           157.9           ``make clock-report``
+``clk`` arrival, earliest to latest    264.4 to 294.1  152.7 to 171.6  251.6 to 284.1  147.4 to 170.8  ``make clock-report``
+``hclk`` mean arrival at registers     76.5            45.7            68.0            39.7            ``make clock-report``
+``clk`` tree path in the model         not read        not read        232.3 to 280.1  137.6 to 168.9  timing models
+``hclk`` tree path in the model        not read        not read        50.7 to 55.4    31.2 to 34.4    timing models
 =====================================  ==============  ==============  ==============  ==============  =======================
 
-R5 is the layout of release 1.1 and R4 that of release 1.0. The tree paths are the models'
-minimum and maximum clock tree path at a clock transition of 0, without a derate. The chip's
-clock tree must be balanced again for release 1.1, whose ``clk`` arrives about 17 ps earlier
-on average at SS.
+V4 is the release run of release 1.2, on the ECO's layout, and R5 the layout of release 1.1. The
+tree paths are the models' minimum and maximum clock tree path at a clock transition of 0, without
+a derate; they were not read from the models of V4. The chip's clock tree must be balanced again
+for release 1.2, whose ``clk`` arrives about 13 ps later on average at SS than in release 1.1, on
+a tree built anew for the new placement with the spare flip-flops among its sinks. The west and
+east port registers are 7.2 ps apart at SS.
 
 Resets
 ======
@@ -364,8 +427,8 @@ Scan
 ====
 
 The block has 32 scan chains of at most 800 flip-flops, which hold all 19,698 scan
-flip-flops of release 1.1 (20,392 in release 1.0). Only the two flip-flops of the reset
-synchronizer stay out of them. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+flip-flops of releases 1.1 and 1.2 (20,392 in release 1.0). Only the two flip-flops of the reset
+synchronizer and the 88 spare flip-flops of release 1.2, whose inputs are tied, stay out of them. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_en`` must be held at 0 in functional mode. In shift it also opens every clock gate of
 the block.
 
@@ -378,7 +441,10 @@ chains     clock       flip-flops    ``scan_out`` against ``scan_in``
 =========  ==========  ============  ================================
 
 The lengths and polarities come from the chain file of R5, which the layout flow writes
-beside its results (``scan_chains.tsv``) with every link in order. Every link of ASAP7's
+beside its results (``scan_chains.tsv``) with every link in order. Release 1.2 (B2) keeps the
+lengths and polarities, but the flip-flops stand in another order in 17,050 of the 19,730 lines of
+its chain file, because the logic is placed around the spare islands and several registers carry
+slang's names, so the chip's test patterns must be written again for release 1.2. Every link of ASAP7's
 scan flip-flop inverts, so a chain of odd length gives its data out inverted. In release
 1.0 (R4) chains 0 to 4 held 656 flip-flops and chains 5 to 30 held 655, so the chip's test
 patterns must be written again for release 1.1. ``make scan-shift`` traced every link of the
@@ -418,36 +484,40 @@ again.
 State of the block
 ==================
 
-The block is signed off as release 1.1. The figures below come from layout R5, its whole sign-off
-run and the release run V3 on a clean checkout, beside those of release 1.0 (release run V2 on
-layout R4), at SS with 5% OCV unless another corner is named.
+The block is signed off as release 1.2. The figures below come from the ECO's layout K1, its whole
+sign-off run and the release run V4 on a clean checkout, beside those of release 1.1 (layout R5,
+release run V3), at SS with 5% OCV unless another corner is named.
 
 ==============================  ================================  ================================
-item                            release 1.1 (R5, V3)              release 1.0 (R4, V2)
+item                            release 1.2 (K1, V4)              release 1.1 (R5, V3)
 ==============================  ================================  ================================
 die                             324.0 × 129.6 um                  324.0 × 129.6 um
 core                            319.68 × 125.28 um                319.68 × 125.28 um
-cells after synthesis           71,751, of which 951 are clock    79,937, of which 803 are clock
-                                gates                             gates
-flip-flops                      19,700, of which 19,698 are in    20,394, of which 20,392 are in
-                                the scan chains                   the scan chains
-placed instances                84,322 logic cells and 16 SRAM    101,273 logic cells and 16 SRAM
-                                macros, fill and taps apart       macros, fill and taps apart
-standard-cell area              14,061.3 um²                      15,643.6 um²
-utilization                     52.4% at the floorplan, 53.2%     52.4% at the floorplan, 57.1%
+cells after synthesis           71,662 of the patched RTL,        71,751, of which 951 are clock
+                                71,767 of the base's; 951 clock   gates
+                                gates
+flip-flops                      19,700 and 88 spare, of which     19,700, of which 19,698 are in
+                                19,698 are in the scan chains     the scan chains
+placed instances                85,430 logic cells, 880 of them   84,322 logic cells and 16 SRAM
+                                spare, and 16 SRAM macros, fill   macros, fill and taps apart
+                                and taps apart
+standard-cell area              14,177.8 um², 101.4 um² of them   14,061.3 um²
+                                spare cells
+utilization                     52.4% at the floorplan, 53.5%     52.4% at the floorplan, 53.2%
                                 routed                            routed
-worst setup slack               +43.4 ps at SS, every mode and    +47.3 ps at SS, every mode and
+worst setup slack               +48.8 ps at SS, every mode and    +43.4 ps at SS, every mode and
                                 corner met                        corner met
-worst hold slack                +9.6 ps at FF, +18.1 ps at SS     +9.1 ps at FF, +24.3 ps at SS
-clock insertion, ``clk``        251.6 to 284.1 ps at SS, 32.4 ps  267.9 to 307.6 ps at SS, 39.6 ps
+worst hold slack                +9.5 ps at FF, +24.6 ps at SS     +9.6 ps at FF, +18.1 ps at SS
+clock insertion, ``clk``        264.4 to 294.1 ps at SS, 29.7 ps  251.6 to 284.1 ps at SS, 32.4 ps
                                 of skew                           of skew
-static IR drop                  1.70% on VDD, 2.37% on VSS        1.87% on VDD, 2.75% on VSS
-power                           108.8 mW at SS on the workload    114.4 mW at SS on the workload
+static IR drop                  1.70% on VDD, 2.36% on VSS        1.70% on VDD, 2.37% on VSS
+power                           108.8 mW at SS on the workload    108.8 mW at SS on the workload
                                 run                               run
-energy of the workload run      5,486 nJ                          5,768 nJ
+energy of the workload run      5,488 nJ                          5,486 nJ
 ==============================  ================================  ================================
 
-The hold ECO on the routed database first took out 651 hold cells that the extracted wires no
-longer needed, and then gave every endpoint that held by less than 10 ps at FF in the flow's own
-timing a delay cell, 17 in all (48 in release 1.0), so that the block keeps some margin for flat
-timing at the top.
+The hold ECO on the routed base (B2) first took out 127 hold cells that the extracted wires no
+longer needed (651 in release 1.1), and then gave every endpoint that held by less than 10 ps at FF
+in the flow's own timing a delay cell, 12 in all (17 in release 1.1, 48 in release 1.0), so that
+the block keeps some margin for flat timing at the top. One of them still holds by 8.9 ps in the
+flow's timing, and the sign-off run gives +9.5 ps at FF as the worst hold slack of the block.
