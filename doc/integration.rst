@@ -494,7 +494,7 @@ item                            release 1.2 (K1, V4)              release 1.1 (R
 die                             324.0 × 129.6 um                  324.0 × 129.6 um
 core                            319.68 × 125.28 um                319.68 × 125.28 um
 cells after synthesis           71,662 of the patched RTL,        71,751, of which 951 are clock
-                                71,767 of the base's; 951 clock   gates
+                                71,751 of the base's; 951 clock   gates
                                 gates
 flip-flops                      19,700 and 88 spare, of which     19,700, of which 19,698 are in
                                 19,698 are in the scan chains     the scan chains

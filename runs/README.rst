@@ -45,6 +45,18 @@ E4   c5cbd37 [19]_  global route          -            -         -           -  
 R5   fe7e274        hold recovery, ECO    +43.4 [9]_   0         +9.6 [9]_   104 [5]_  0       14,061 um2 [16]_   `R5, V3 <r5_v3_release.rst>`_
 V3   b13e5d9        release sign-off      +43.4 [9]_   0         +9.6 [9]_   104 [5]_  0       14,061 um2 [16]_   `R5, V3 <r5_v3_release.rst>`_
 D2   fe7e274        DRC, 4 draws [20]_    -            -         -           -         0       -                  `D2 <drc_coverage_r5.rst>`_
+T2   fe7e274 [21]_  global route          -            -         -           257 [5]_  -       -                  `F4 <f4_grt_reserves_r5.rst>`_
+T3   fe7e274 [21]_  global route          -            -         -           35 [5]_   -       -                  `F4 <f4_grt_reserves_r5.rst>`_
+T4   fe7e274 [21]_  global route          -            -         -           53 [5]_   -       -                  `F4 <f4_grt_reserves_r5.rst>`_
+S6   c5cbd37        synthesis, slang      -            -         -           -         -       71,767 cells       `S6 to K1 <b2_k1_spares_eco.rst>`_
+S7   c5cbd37        synthesis, 76 listed  -            -         -           -         -       72,082 cells       `S6 to K1 <b2_k1_spares_eco.rst>`_
+S8   c5cbd37        synthesis, all named  -            -         -           -         -       92,388 cells       `S6 to K1 <b2_k1_spares_eco.rst>`_
+S9   c5cbd37        synthesis, also list  -            -         -           -         -       71,767 cells       `S6 to K1 <b2_k1_spares_eco.rst>`_
+B1   135ddbc        sign-off, stopped     +35.2 [22]_  0         +10 [22]_   -         0       -                  `S6 to K1 <b2_k1_spares_eco.rst>`_
+B2   b05cc6f        sign-off, GDS         +48.8 [9]_   0         +9.5 [9]_   97 [5]_   0       14,178 um2 [16]_   `S6 to K1 <b2_k1_spares_eco.rst>`_
+K1   b05cc6f        metal ECO, sign-off   +48.8 [9]_   0         +9.5 [9]_   97 [5]_   0       14,178 um2 [16]_   `S6 to K1 <b2_k1_spares_eco.rst>`_
+V4   dee3f47        release sign-off      +48.8 [9]_   0         +9.5 [9]_   97 [5]_   0       14,178 um2 [16]_   `V4, V5 <v4_release_1_2.rst>`_
+V5   33369de [23]_  release sign-off      +48.8 [9]_   0         +9.5 [9]_   97 [5]_   0       14,178 um2 [16]_   `V4, V5 <v4_release_1_2.rst>`_
 ===  =============  ====================  ===========  ========  ==========  ========  ======  =================  =====================================
 
 .. [1] The synthesis tool's own estimate of the layout (wires, clock tree, port buffers). With ideal
@@ -87,3 +99,10 @@ D2   fe7e274        DRC, 4 draws [20]_    -            -         -           -  
    routing, which changed no cell, so its slack is C2's at global routing.
 .. [20] No marker outside the stock classes in 225 of the die's 429 windows, drawn by the sign-off
    DRC with the default draw of the whole run on R5 and seeds 1 to 3.
+.. [21] R5's sources with one part of the flow or the netlist of another commit, rebuilt to global
+   routing at 4 threads. Only the overflow after the repairs at global routing was judged.
+.. [22] The flow's own timing after the hold ECO. The whole sign-off run was stopped in its timing
+   audit after two checks had failed (structure and crossings); every other check passed.
+.. [23] The checkout of V4, moved to a commit that only changes the pass-through proof's tracer and
+   documents. Make found every layout stage up to date, so the layout is that of V4; the base's frozen
+   check, the ECO's whole sign-off run with the release bars and every own check ran again.

@@ -10,78 +10,103 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), the route
 [doc/bus_plan_routed.rst](doc/bus_plan_routed.rst), and chip integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed layout, run R5](doc/images/routed.png)
+![Routed layout, run K1](doc/images/routed.png)
 
-The picture (written by `make doc/images/routed.png`) shows the routed layout of run R5: Gram, vector
-and forward banks on the south edge, factor banks on the north edge, and the pass-through on M6 over
-the south rows between its stations at the two edges.
+The picture (written by `make doc/images/routed.png` from the ECO's final DEF)
+shows the routed layout of run K1, the layout of release 1.2: Gram, vector and forward
+banks on the south edge, factor banks on the north edge, and the pass-through on M6 over the south
+rows between its stations at the two edges. The 44 islands of spare cells, about 8.5 um long each,
+are too small to show at this scale; [doc/spare_cell_map.tsv](doc/spare_cell_map.tsv) gives their
+places.
+
+## Release 1.2
+
+This is release 1.2 of the block: release 1.1 with 880 spare cells in its base layers, and a
+read-only REVISION register at offset 0x1C (reading 0x0000_0102) that a metal-only ECO built from
+22 of them on the finished base. The main tree's RTL and testbench are those of release 1.1, and
+the register is the patch `eco/revision.patch`, which make applies to a copy of the tree
+([runs/b2_k1_spares_eco.rst](runs/b2_k1_spares_eco.rst)).
+
+Release 1.2 is commit `33369de`. `make signoff SIGNOFF_ARGS=--release RUN_NAME=V4` on a clean
+checkout of commit `dee3f47` rebuilt the base and the ECO from the sources. The ECO's configuration
+with the release bars gave `SIGNOFF PASS ruhr_det-eco: 30 passed` (not applicable: antenna,
+rebuilt, levels, faults) with nothing open, and the base's frozen check against release 1.0 passed.
+One of the 27 steps failed: the tracer of the pass-through proof stopped at the kit's clock
+inverters, which timing repair had put into the scan-enable tree. Commit `33369de` lets it trace
+through them. Between the two commits only that tracer, the area and power report script, the
+Makefile's picture rule, documents and run records changed. V5 repeated the release run on V4's
+checkout moved to `33369de`: make found every layout stage up to date, and the base's frozen check,
+the ECO's whole sign-off run with the release bars and every own check ran again. All 27 steps passed, and the sign-off command gave `SIGNOFF PASS ruhr_det-eco: 30 passed` again with nothing open
+([runs/v4_release_1_2.rst](runs/v4_release_1_2.rst)). V5 reused V4's build, so the last rebuild
+from a clean checkout is V4's. Later commits change only documents and run records.
+
+The figures come from the whole sign-off run of the ECO's layout K1 (`make eco-signoff-run
+SIGNOFF_ARGS=--record` at commit `b05cc6f`, which renewed the ECO's rows of
+[runs/signoff.csv](runs/signoff.csv)) and from the release run V4, at SS, 0.63 V, 100 C with 5% OCV
+and extracted parasitics unless another run is named. The base layout B2 was judged by its own whole
+sign-off run. Those of release 1.1 come from R5 and V3, those of release 1.0 from V2.
+
+| target | specification or goal | release 1.2 (K1, V4) | release 1.1 (R5, V3) | release 1.0 (V2) | check |
+|---|---|---|---|---|---|
+| standard cells after synthesis (`synth_cells`) | at most 71,940 | 71,662 of the patched RTL (K1), 71,751 of the base's (B2) | 71,751 | 79,937 | sign-off `goals` |
+| standard-cell area, finished layout (`cell_area_um2`) | at most 14,300 um2 (14,080 and 220 for spare cells) | 14,177.8, of which 101.4 in spare cells | 14,061.3 | 15,643.6 | sign-off `goals` |
+| energy of the workload run (`workload_energy_nj`) | at most 5,572 nJ | 5,488 | 5,486 | 5,768 | sign-off `goals` |
+| power of the workload run | SRAMs at 5 mW per 256x64 and 3 mW per smaller one | 108.8 mW, 75.5 mW in the SRAMs | 108.8 mW | 114.4 mW | sign-off `power` |
+| block time (`bench_rb_cycles`) | at most 9,800 cycles; derived 9,608 ± 396 in every interval | 9,612, every interval inside | 9,612 | 9,612 | sign-off `goals`, bench run workload |
+| core clock `clk` | 1.0 GHz, 30 ps setup uncertainty | +48.8 ps at SS, met in every mode and corner | +43.4 ps | +47.3 ps | sign-off `slack` |
+| fabric clock `hclk` | 500 MHz, 60 ps setup uncertainty | met in every corner, worst output path +68.1 ps at SS | met, worst output path +70.5 ps | +78.3 ps | sign-off `slack` |
+| scan shift | 100 MHz | setup +267.7 ps at SS | +301.0 ps | +309.7 ps | sign-off `slack`, `shift` |
+| hold | 8 ps uncertainty, SS and FF | +24.6 ps at SS, +9.5 ps at FF, both modes | +18.1 ps, +9.6 ps | +24.3 ps, +9.1 ps | sign-off `slack` |
+| pivot loop | r(j) in every node at most 12 cycles after the last accumulation | usable after 11 cycles, asserted in every Cholesky; worst stage +56.3 ps | +48.1 ps | +55.3 ps | all bench runs, `make read-path-report` |
+| SRAM read in the cycle of the read | bank multiplexer to operand register | worst read path +581.3 ps at SS (estimate) | +553.2 ps | +575.6 ps | `make read-path-report` |
+| accuracy | EVM at most -40 dB against double precision | -60.6 dB worst block (RTL of release 1.1, bit-exact to 1.0) | the same | the same | model self-check, all bench runs |
+| size | about 80,000 cells at four nodes, at most 1.5 times that | 71,662 cells after synthesis (71,374 counted), 16 macros | 71,751 | 79,937 | sign-off `size` |
+| utilization | 52% at the floorplan | 52.4% at the floorplan, 53.5% routed | 52.4%, 53.2% | 52.4%, 57.1% | floorplan check, sign-off |
+| clock tree | own limits (specification, "Clock tree") | `clk` 264.4 to 294.1 ps at SS, skew 29.7 ps; west and east port registers 7.2 ps apart; `hclk` skew 0.8 ps | 251.6 to 284.1 ps, skew 32.4 ps | 267.9 to 307.6 ps, skew 39.6 ps | `make clock-report` |
+| reset | no control output unknown after reset | none unknown, patched RTL and routed netlist | none unknown | none unknown | `make reset-x`, `make reset-x-netlist` |
+| static IR drop | at most 3% per rail | 1.70% VDD, 2.36% VSS | 1.70%, 2.37% | 1.87%, 2.75% | sign-off `ir` |
+| scan | full scan, chains of at most 800 flip-flops | 32 chains of at most 633, all 19,698 scan flip-flops; 88 spare flip-flops left out | 32 of at most 633 | 32 of at most 656 | floorplan check, `make scan-shift` |
+| clock gates | on nodes and banks | 20 instantiated on nodes and banks, 931 more inferred | the same | 20 and 783 | synthesis, sign-off `slack` |
+| SLVT share | at most 28% of cells | 0% of 85,430 logic cells (LVT only) | 0% | 0% | `make vt-share` |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | the same | the same | sign-off `routing` |
+| outline and pins | frozen at release 1.0 | unchanged: base against release 1.0 placed again, ECO against the base (base layers too) | unchanged | die 324.0 x 129.6 um | sign-off `frozen` |
+| spare cells | about 1% of the logic cells, every point of the rows within about 40 um of an island | 880 cells in 44 islands, farthest row point 27.7 um from an island | none | none | `make spare-map` |
+| REVISION register | 0x0000_0102 at 0x1C, read-only, by metal alone | 22 spare cells, 52 nets routed again; 0 cells removed, resized or moved | offset unmapped | offset unmapped | ECO's sign-off `frozen`, `equiv`, `rtl`, bench run registers |
+| pass-through | exactly two cycles on the netlist | proved by trace and by equivalence on the ECO's routed netlist (V5; V4's tracer stopped at clock inverters in the scan-enable tree, fixed in `33369de`) | proved | proved | `make pass-through-proof` |
+| port paths through SRAM pins | none (timing models hold no SRAM arc) | none on the ECO's layout | none (R5, rerun) | none (R4) | `make port-sram-paths` |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | the same | the same | sign-off `coverage` |
+| mutants | both bars with the testbench alone | 29 of 30, 17 of 20 in K1 (survivors 13, 91, 97, 112); 29 of 30, 18 of 20 in V4 and in the base's run B2 (13, 91, 98) | the same | 28 of 30, 19 of 20 | sign-off `mutants` |
+| RTL comparison | every register paired, no `[[retimed]]` entry | 1,135 of 60,759 points rest on random cycles, the rest proved, no `[[retimed]]` | 3,696 of 58,521, arrays under `[[retimed]]` | proved | sign-off `rtl` |
+| DRC and LVS | no error beyond a stock block's | none outside the stock classes, router 0; the further draws of the DRC were not run (below) | none; 225 of 429 windows over four draws | none; 336 of 429 windows | sign-off `drc`, `lvs` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS ruhr_det-eco with the release bars, 30 passed, nothing open (V4, V5); base frozen check PASS; own checks 27 of 27 steps (V5) | SIGNOFF PASS (V3) | SIGNOFF PASS (V2) | `make signoff SIGNOFF_ARGS=--release` |
+
+The goals stand in the two sign-off configurations: cells after synthesis and block time in
+`signoff/ruhr_det.toml`, which CI judges on the placed base, the base's cell area and energy in
+`signoff/ruhr_det.final.toml`, which its whole run adds, and all four in `signoff/ruhr_det_eco.toml`
+for the ECO's layout. The SRAM macros have typical timing views only, so slacks through them,
+their power and the drop are estimates.
+
+Synthesis now names every register as the sign-off RTL check reads the RTL (slang's array names,
+and a renaming of the two-row arrays that synthesis joins), so the check needs no `[[retimed]]`
+entry (design review, F1; [runs/b2_k1_spares_eco.rst](runs/b2_k1_spares_eco.rst)). The layout,
+the REVISION ECO and how a later metal-only change is made are described in the Ruhr-DET
+Specification, section "Spare cells", and in the integration notes, section "Metal-only changes".
 
 ## Release 1.1
 
-This is release 1.1 of the block. It takes area and energy out of the standard cells of release 1.0
-and keeps its function, schedule, outline and pins. `make signoff SIGNOFF_ARGS=--release RUN_NAME=V3`
-on a clean checkout of commit `b13e5d9` rebuilt layout R5 from the sources to GDS, and the sign-off
-command with its release bars gave `SIGNOFF PASS ruhr_det: 30 passed` (not applicable: antenna,
-rebuilt, levels, faults), with nothing open. All 20 steps of the rebuild and the project's own checks
-passed ([runs/r5_v3_release.rst](runs/r5_v3_release.rst)). Later commits
-change only documents, run records, log excerpts and the wording of one comment and one reason in
-the sign-off configuration. The figures below come from the whole
-sign-off run on R5 (`--record`, which renewed [runs/signoff.csv](runs/signoff.csv)) and from V3,
-which measured the same figures, at SS, 0.63 V, 100 C with 5% OCV and extracted parasitics, unless
-another run is named. Those of release 1.0 come from its release run V2. An excerpt of the report
-of V3 is in [runs/v3_signoff_report.txt](runs/v3_signoff_report.txt).
-
-| target | specification or goal | release 1.1 (R5, V3) | release 1.0 (V2) | check |
-|---|---|---|---|---|
-| standard cells after synthesis (`synth_cells`) | at most 71,940 (10% below 1.0) | 71,751 | 79,937 | sign-off `goals` |
-| standard-cell area, finished layout (`cell_area_um2`) | at most 14,080 um2 | 14,061.3 | 15,643.6 | sign-off `goals` |
-| energy of the workload run (`workload_energy_nj`) | at most 5,572 nJ | 5,486 | 5,768 | sign-off `goals` |
-| power of the workload run | 5 mW per 256x64 SRAM, 3 mW per smaller one, in the IR-drop budget | 108.8 mW, 75.5 mW in the SRAMs | 114.4 mW, 75.5 mW in the SRAMs | sign-off `power` |
-| block time (`bench_rb_cycles`) | at most 9,800 cycles; derived 9,608 ± 396 in every interval | 9,612 cycles, every interval inside | 9,612 | sign-off `goals`, bench run workload |
-| core clock `clk` | 1.0 GHz, 30 ps setup uncertainty | +43.4 ps at SS, met in every mode and corner | +47.3 ps at SS | sign-off `slack` |
-| fabric clock `hclk` | 500 MHz, 60 ps setup uncertainty | met in every corner, worst output path +70.5 ps at SS | +78.3 ps at SS | sign-off `slack` |
-| scan shift | 100 MHz | setup +301.0 ps at SS | +309.7 ps at SS | sign-off `slack`, `shift` |
-| hold | 8 ps uncertainty, SS and FF | +18.1 ps at SS, +9.6 ps at FF, both modes | +24.3 ps at SS, +9.1 ps at FF | sign-off `slack` |
-| pivot loop | r(j) in every node at most 12 cycles after the last accumulation | usable after 11 cycles, asserted in every Cholesky; worst stage +48.1 ps | worst stage +55.3 ps | all bench runs, `make read-path-report` |
-| SRAM read in the cycle of the read | bank multiplexer to operand register | worst read path +553.2 ps at SS (estimate) | +575.6 ps at SS (estimate) | `make read-path-report` |
-| accuracy | EVM at most -40 dB against double precision | -60.6 dB worst block, -60.7 dB overall (bit-exact to 1.0) | the same | model self-check, all bench runs |
-| size | about 80,000 cells at four nodes, at most 1.5 times that | 71,751 cells after synthesis (71,526 counted), 16 macros | 79,937, 16 macros | sign-off `size` |
-| outline and pins | frozen at release 1.0 | pins, pin order and outline unchanged against release 1.0 placed again; die 324.0 x 129.6 um | die 324.0 x 129.6 um | sign-off `frozen`, `goals` |
-| utilization | 52% at the floorplan | 52.4% at the floorplan, 53.2% routed | 52.4%, 53.7%, 57.1% | floorplan check, sign-off |
-| scan | full scan, chains of at most 800 flip-flops | 32 chains of at most 633, all 19,698 scan flip-flops, every link traced and shifted | 32 chains of at most 656, 20,392 flip-flops | `make scan-shift` on the routed netlist |
-| clock gates | on nodes and banks | 20 instantiated on nodes and banks, 931 more inferred | 20 and 783 | synthesis (C2), sign-off `slack` (gating checks) |
-| clock tree | own limits (specification, "Clock tree") | `clk` 251.6 to 284.1 ps at SS, skew 32.4 ps; west and east port registers 0.5 ps apart; `hclk` skew 1.0 ps | 267.9 to 307.6 ps, skew 39.6 ps | `make clock-report` |
-| SLVT share | at most 28% of cells | 0% of 84,322 logic cells (LVT only) | 0% (LVT only) | `make vt-share` |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | the same | sign-off `routing` |
-| pass-through | exactly two cycles on the netlist | proved by trace and by equivalence on the routed netlist | proved | `make pass-through-proof` |
-| reset | no control output unknown after reset | none unknown, RTL and routed netlist | none unknown | `make reset-x`, `make reset-x-netlist` |
-| static IR drop | at most 3% per rail | 1.70% VDD, 2.37% VSS | 1.87% VDD, 2.75% VSS | sign-off `ir` |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 99.6% | sign-off `coverage` |
-| mutants | both bars of the mutant check with the testbench alone | 29 of 30 over all modules, 17 of 20 in control logic (bars 85% and 70%) | 28 of 30, 19 of 20 | sign-off `mutants` |
-| DRC and LVS | no error beyond a stock block's | none; router 0 violations; DRC on 225 of the 429 windows over four draws (D2) | none; 336 of 429 windows over twelve draws | sign-off `drc`, `lvs` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open (V3) | SIGNOFF PASS with the release bars | `make signoff SIGNOFF_ARGS=--release` |
-
-The goals of release 1.1 stand in the sign-off configuration: cells after synthesis, block time and
-the frozen die area in `signoff/ruhr_det.toml`, which CI judges on the placed design, and the cell area
-and energy of the finished layout in `signoff/ruhr_det.final.toml`, which the whole run adds.
-
-The SRAM macros have typical timing views only, so the slacks of paths through them, their power and
-the drop are estimates.
-
-What changed, and why, is in [runs/c1_c2_r5_recovery.rst](runs/c1_c2_r5_recovery.rst), each change with
-the line of the area and power report of release 1.0 ([runs/a1_area_power.rst](runs/a1_area_power.rst))
-that motivates it: item queues with a head register and a ring, clock gates from 20 register bits,
-two partial products a multiplier in place of five and three, scan chains stitched by clock gate, hold
-repaired with delay cells after setup, ties without a load removed, and hold cells that the routed
-wires no longer need taken out before the hold ECO. The outline, the pins and every cycle latency of
-the schedule are those of release 1.0, and the estimates are bit-exact to it.
+Release 1.1 is commit `b13e5d9` (layout R5, release run V3, SIGNOFF PASS with the release bars). It
+took area and energy out of the standard cells of release 1.0 and kept its function, schedule,
+outline and pins ([runs/c1_c2_r5_recovery.rst](runs/c1_c2_r5_recovery.rst),
+[runs/r5_v3_release.rst](runs/r5_v3_release.rst)). That commit is unchanged, and a clean checkout of
+it builds release 1.1 with `make signoff SIGNOFF_ARGS=--release RUN_NAME=V3`. Its figures are in the
+table above, and an excerpt of the report of V3 is in [runs/v3_signoff_report.txt](runs/v3_signoff_report.txt).
 
 ## Release 1.0
 
 Release 1.0 is commit `1363d67` (layout R4, release run V2, SIGNOFF PASS with the release bars).
 That commit is unchanged, and a clean checkout of it builds release 1.0 with
 `make signoff SIGNOFF_ARGS=--release RUN_NAME=R4`; the whole rebuild was last run as V2
-([runs/v1_v2_release.rst](runs/v1_v2_release.rst)). Every sign-off run of release 1.1 places it again
+([runs/v1_v2_release.rst](runs/v1_v2_release.rst)). Every sign-off run of the base since release 1.1 places it again
 from its commit (`make release-start`, through detailed placement) as the start of the frozen check
 of the pins and the outline. Its figures are in the table above.
 
@@ -89,53 +114,54 @@ of the pins and the outline. Its figures are in the table above.
 
 Closed in this state: the specification, interface, review and integration documents; the bit-exact
 reference model and its test cases; the whole RTL at four nodes, with the changes of release 1.1
-(Ruhr-DET Specification, section "RTL freeze"); the self-checking testbench with its eleven runs, which
-checks the block time of every workload interval against the figure derived from the schedule and
-asserts that the pivot broadcast's held-entry path is never taken (run M1); the unit benches of the
-control plane and of the item queues; constraints by mode; synthesis with clock-gate inference; 32
-scan chains; the floorplan, power grid, placement, clock tree, timing repair, routing, GDS and the
-hold ECO with its recovery of hold cells on the routed database (run R5, `make eco`); the whole
-sign-off run in both modes and all three corners, with the release bars and the goals of release
-1.1; the project's own checks (floorplan, scan shift, reset X, pass-through proof, SLVT share, clock
-report), each of which fails on a bad input in `make checks-selftest`; the routed bus plan and the
-read-path report; the area and power report (`make area-report`, run A1); and the hand-off views
-(`make views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes), which chip
-integration receives as the integration notes describe.
+(Ruhr-DET Specification, section "RTL freeze") and the REVISION register of release 1.2 as a patch
+in `eco/`; the self-checking testbench with its eleven runs, which checks the block time of every
+workload interval against the figure derived from the schedule and asserts that the pivot
+broadcast's held-entry path is never taken (run M1); the unit benches of the control plane and of
+the item queues, run on the main tree and on the patched copy; constraints by mode; synthesis with
+clock-gate inference and register names that the sign-off RTL check pairs one to one; 32 scan
+chains; the floorplan with 44 islands of spare cells, power grid, placement, clock tree, timing
+repair, routing, GDS and the hold ECO with its recovery of hold cells on the routed database; the
+metal-only REVISION ECO on the finished base (`make eco-final`) with its own sign-off configuration
+and frozen check; the whole sign-off runs of the base (B2) and of the ECO (K1, recorded); the release
+run V4 with the release bars; the project's own checks (floorplan, scan shift, reset X, pass-through
+proof, port paths through SRAM pins, SLVT share, clock report), each of which fails on a bad input;
+the routed bus plan and the read-path report; the spare-cell map; the area and power report
+(`make area-report`); and the hand-off views (`make views`), which chip integration receives as the
+integration notes describe. Findings F3 to F5 of the review of release 1.1 are recorded
+([runs/f3_mutant_112.rst](runs/f3_mutant_112.rst), [runs/f4_grt_reserves_r5.rst](runs/f4_grt_reserves_r5.rst),
+[runs/f5_port_sram_paths.rst](runs/f5_port_sram_paths.rst)).
 
 Open, and why:
 
-- Four mutants survive the testbench in the whole run on R5: 13 sits on the held-entry path of the
-  head's pivot broadcast, which the fixed Cholesky schedule never takes, and 97 shortens node 3's
-  first column window (the change of 33 and 96 in release 1.0), both as in release 1.0. 91 (the
-  write position of a one-entry fold queue) and 112 (the write pointer of a two-entry queue reset to
-  1) are new with the queue change of release 1.1. The assertion of run M1 covers 13 and 97 and the
-  unit bench of the item queues kills 91 and 112, but the mutant check counts the testbench alone
-  and leaves assertions out, so the figure in control logic is 17 of 20 against 19 of 20 in release
-  1.0. Both bars of the check hold. The design is not changed to remove a mutant (design review,
-  D6, D7 and U4).
-- The RTL check proves most of the netlist and rests 3,696 of 58,521 compare points on random cycles,
-  because the restructured multipliers are beyond its proof. Its random runs name the two-dimensional
-  arrays `block_size`, `fold_gap`, `layers` and the CMACs' partial products otherwise than the netlist,
-  so these are listed under `[[retimed]]` in the sign-off configuration. The equivalence tool proves
-  the synthesized and the placed netlist equal to the RTL ([runs/r5_v3_release.rst](runs/r5_v3_release.rst)).
+- DRC coverage (design review, F2 and G1): the sign-off DRC of K1 and V4 ran its default draw
+  only. Seeds 1 to 8 and 50 to 52 and further draws on the release layout, rebuilt from the release
+  commit, with nothing else on the machine, need about two hours and were left for a session of
+  their own after the release run. On R5 the default draw and seeds 1 to 3 covered 225 of the 429
+  windows ([runs/drc_coverage_r5.rst](runs/drc_coverage_r5.rst)), against 336 on R4; the windows of
+  the release layout are not tallied yet. `make drc-seeds SEEDS="1 2 3" SIGNOFF_CONFIG=signoff/ruhr_det_eco.toml
+  DRC_DEFAULT_DRAW=build/signoff/eco/drc FLOW_OUTPUT=build/flow/ruhr_det/revision` runs them on the ECO's layout.
+- Four mutants survive the testbench, as in release 1.1: 13 and 97 (the held-entry path of the head's
+  pivot broadcast, and node 3's first column window), 91 (the write position of a one-entry fold
+  queue) and 112 (the ring pointer of node 3's vector input queue, whose ring no bench run writes;
+  design review, F3). The unit bench of the item queues kills 91 and 112, but the mutant check counts
+  the testbench alone, so the figure in control logic is 17 of 20 against 19 of 20 in release 1.0.
+  Both bars of the check hold, and the design is not changed to remove a mutant.
+- The RTL check rests 1,135 of 60,759 compare points on random cycles, all in the multipliers that
+  release 1.1 restructured, which are beyond its proof; the equivalence tool proves the synthesized,
+  placed and ECO netlists equal to their RTL.
 - The block-time check allows 396 cycles either way, the range that the derivation supports
   (Ruhr-DET Specification, section "Block time"). A change of the schedule smaller than that passes
   it, and the hop latency of 11 cycles in the derivation was measured in a bench run, not counted
   in the RTL.
-- The sign-off DRC has run on 225 of the die's 429 windows of R5 (52.4%) over four draws, the default
-  draw and seeds 1 to 3, all without a marker outside the stock classes. The further seeds that run
-  D1 drew on R4 (4 to 8 and 50 to 52, 336 windows there) were not run on R5 before this state
-  ([runs/drc_coverage_r5.rst](runs/drc_coverage_r5.rst); design review, W2).
 - The abstract obstructs M8 as well as M1 to M7, because the block's own supply mesh runs there
   (integration notes, "Hand-off views").
-- The global route of R5 ends 104 tracks over the layer reserves on 102 edges, none over capacity
-  (R4: 3 tracks on 3 edges), and detailed routing closed with no violation.
+- The global route of the base ends 97 tracks over the layer reserves on 91 edges, none over
+  capacity, and detailed routing closed with no violation. On R5, 103 of its 104 such tracks lay in
+  the south-west corner, where the scan order by clock gate crowds the west station's fence (design
+  review, F4); the edges of the base were not located.
 - The node count is accepted from 3 to 5 by synthesis, but the stream ports are written for four
   lanes, so only four nodes elaborate cleanly (design review, W3). Only four nodes are built.
-
-Closed with release 1.1: the count of 71 registers at each end of a chain link in the routed bus
-plan, against the 68 signals of the specification, is explained in the Routed Bus Plan, which now
-gives both ends (design review, W1).
 
 ## Building and testing
 
@@ -144,7 +170,9 @@ The test command, which the landing CI runs, is
     make ci
 
 It runs the model's self-check, the bench in the four-state simulator, the unit benches of the control
-plane and the item queues, the reset-X simulation, synthesis, `signoff run signoff/ruhr_det.toml --only mutants`,
+plane and the item queues, the reset-X simulation, the unit benches on the copy patched with the
+REVISION register (`make eco-unit-tests`) and `signoff run signoff/ruhr_det_eco.toml --only design,bench`
+on that copy, synthesis, `signoff run signoff/ruhr_det.toml --only mutants`,
 the layout flow through detailed placement, `signoff run signoff/ruhr_det.toml --only lock,design,bench,coverage,size,placement,goals`
 on the placed design (with `-D stage=placed`: the goals on cells after synthesis, the block time and the
 frozen die area, but not those on the finished layout's cell area and energy, which the placed design
@@ -156,23 +184,28 @@ scripts (text file busy). Every sign-off call uses 12 threads.
 
     make signoff
 
-rebuilds the block from the sources to GDS (`make synth place cts global-route route eco final`), places
-release 1.0 again from its commit as the start of the frozen check (`make release-start`), runs every
-check of the sign-off command (`make signoff-run`; `SIGNOFF_ARGS=--release` applies the release bars,
-and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the reset-X, scan-shift and pass-through
-checks on the routed netlist, the SLVT share (`make vt-share`), the clock report (`make clock-report`),
-the read-path report (`make read-path-report`), the routed bus plan (`make bus-plan`, with `RUN_NAME`
-naming the run), the hand-off views (`make views`) and the self-test of the own checks
-(`make checks-selftest`), 20 steps in all. It takes about 110 minutes from a clean checkout (run V3), most
-of it in the sign-off command. Other runs on the machine slow it down (run V1).
+rebuilds the base from the sources to GDS (`make synth place cts global-route route eco final`), places
+release 1.0 again from its commit as the start of the frozen check (`make release-start`), and runs every
+check of the sign-off command on the base (`make signoff-run`). It then applies the REVISION ECO: the
+unit benches and synthesis of the patched copy with its equivalence proof, the ECO on the finished base
+(`make eco-final`), the proof of the ECO's netlist against the patched RTL (`make eco-equivalence`) and
+every check of the sign-off command with the ECO's configuration (`make eco-signoff-run`). The project's
+own checks follow on the ECO's layout: reset X on the patched RTL and on the routed netlist, scan shift,
+the pass-through proof, the SLVT share, the clock report, the read-path report, the port paths through
+SRAM pins, the routed bus plan (with `RUN_NAME` naming the run), the hand-off views and the self-test
+of the own checks. `SIGNOFF_ARGS` goes to the sign-off runs: `--record` renews `runs/signoff.csv`, and
+`--release` applies the release bars to the ECO's run and judges the base by its frozen check against
+release 1.0 alone (`make frozen-run`, whose verdict is PARTIAL and which fails unless that check
+passes), because the bars take no single check. The release run took about 110 minutes from a clean
+checkout (run V4), most of it in the ECO's sign-off run; the whole run of the base adds about 55 minutes.
 `make drc-seeds SEEDS="1 2"` runs the sign-off DRC on further window draws and tallies the windows
 covered. `make area-report` writes the area and power report of the finished layout.
 `make doc/images/floorplan.png` draws the specification's floorplan picture. Other targets are
 in the [Makefile](Makefile), [flow/flow.mk](flow/flow.mk), [flow/checks.mk](flow/checks.mk),
 [flow/bus_plan.mk](flow/bus_plan.mk), [flow/views.mk](flow/views.mk),
 [flow/timing_report.mk](flow/timing_report.mk), [flow/drc_coverage.mk](flow/drc_coverage.mk),
-[flow/pictures.mk](flow/pictures.mk), [flow/area_report.mk](flow/area_report.mk) and
-[tools/tools.mk](tools/tools.mk).
+[flow/pictures.mk](flow/pictures.mk), [flow/area_report.mk](flow/area_report.mk), [flow/eco.mk](flow/eco.mk)
+and [tools/tools.mk](tools/tools.mk).
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, OpenSTA, KLayout with its Python module, Verilator, Python 3 with NumPy and pytest, and one
@@ -189,9 +222,10 @@ on them by name. `build/` holds every result and is not committed.
 | `model/` | bit-exact reference model, double-precision reference and case generator |
 | `tests/` | test inputs and expected outputs written by the model, the own checks' bad inputs, and the item queues' unit bench |
 | `constraints/` | SDC by mode and interface |
-| `flow/` | floorplan, pins, power grid, stations, bus layers, scan, placement, clock tree and routing hooks, the hold ECO and its recovery, and the make includes of the checks, reports, bus plan, pictures and views |
-| `scripts/` | floorplan, netlist, SLVT and clock checks, their self-test, the bus plan, read-path, DRC-window, area and view writers, the release 1.0 start, the pictures and small generators |
-| `signoff/` | sign-off configuration, the goals of the finished layout and locked limits |
+| `flow/` | floorplan, pins, power grid, stations, bus layers, spare cells, scan, placement, clock tree and routing hooks, the hold ECO and its recovery, the REVISION ECO, and the make includes of the checks, reports, bus plan, pictures, views and ECO |
+| `scripts/` | floorplan, netlist, SLVT, clock and port-path checks, their self-test, the bus plan, read-path, DRC-window, area, spare-map and view writers, the register renaming after synthesis, the ECO copy, the release 1.0 start, the pictures and small generators |
+| `signoff/` | sign-off configurations of the base and of the ECO, their common part, the goals of the finished layout and locked limits |
 | `tools/` | everything that names a particular tool |
 | `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
-| `doc/` | specification, interface, routed bus plan, design review and integration notes |
+| `eco/` | the REVISION patch of release 1.2 to the RTL and the benches |
+| `doc/` | specification, interface, routed bus plan, design review, integration notes and the spare-cell map |
