@@ -134,6 +134,10 @@ integration notes describe. Findings F3 to F5 of the review of release 1.1 are r
 
 Open, and why:
 
+- The release run on a clean checkout of the release commit `33369de` was not made for want of
+  time. V4 rebuilt everything from a clean checkout of `dee3f47` and failed one own step, the
+  pass-through proof's tracer, which `33369de` fixes; V5 passed every step on V4's build at
+  `33369de`.
 - DRC coverage (design review, F2 and G1): the sign-off DRC of K1 and V4 ran its default draw
   only. Seeds 1 to 8 and 50 to 52 and further draws on the release layout, rebuilt from the release
   commit, with nothing else on the machine, need about two hours and were left for a session of
