@@ -496,7 +496,8 @@ B1, B2, K1" and "V4").
        cause, and reverting it would more than double the hold cells. The pass-through kept
        its M6 tracks.
      - Runs, record "F4" (R4 and R5 rebuilt, three crossed variants); B2 ends its global route
-       97 tracks over the reserves on 91 edges, with no violation after detailed routing.
+       74 tracks over the reserves on 74 edges, 72 of them in the same corner, with no
+       violation after detailed routing (same record, section "The base of release 1.2").
    * - F5
      - The check of R4 that no port path passes through an SRAM pin was not repeated on R5.
      - medium

@@ -74,8 +74,9 @@ showed the ECO script and its equivalence proof working (below).
 B2 is the base with both fixes (commits ``aeef044`` and ``b05cc6f``).
 
 B2's layout went through the flow as R5's did: placement with the islands fixed, the clock tree
-(+35.3 ps of setup and +10.0 ps of hold in the flow's timing), global routing 97 tracks over the
-layer reserves on 91 edges and none over capacity (R5: 104 on 102), detailed routing with no
+(+35.3 ps of setup and +10.0 ps of hold in the flow's timing), global routing 74 tracks over the
+layer reserves on 74 edges after its repairs and none over capacity (R5: 104 on 102; B2's first
+route 97 on 91), detailed routing with no
 violation, and the hold ECO, which took out 127 hold cells in two rounds of its recovery and added
 12 delay cells. One endpoint stayed below the ECO's margin of 10 ps, at +8.9 ps in the flow's
 timing. The island script, the floorplan check (``scan_cover: 19698 of 19698 scan flip-flops in 32

@@ -166,3 +166,39 @@ over these edges, by column and row from the south-west, (0, 0) and (0, 1) have 
 but not (1, 0), (1, 1) and (1, 4), which hold the edges at the forward bank (record "D2: DRC
 coverage of R5", section "Not covered"). Why the scan order by clock gate lengthens the ``pass_in``
 nets in the west station was not traced, and no change to the flow was tried.
+
+The base of release 1.2
+-----------------------
+
+B2, the base with spare cells, was first entered in the runs table with 97 tracks over the reserves
+on 91 edges. That is its first route (``GRT-9038`` in ``5_1_grt.log``); after the repairs at global
+routing the stage ends 74 tracks over on 74 edges (``GRT-9010`` after the last incremental route),
+the figure that compares with R5's 104 on 102. The runs table now gives 74 for B2, K1, V4 and V5,
+whose global route is B2's. By layer the first route of B2 gives M2 9, M3 46, M4 4, M5 32, M6 1 and
+M7 5 tracks.
+
+The same script on B2's congestion report and guides (``build/`` of the whole sign-off run of B2)
+gives 59 entries and 74 tracks::
+
+    python3 scripts/grt_edges.py build/flow/reports/asap7/ruhr_det/base/congestion_post_recover_power.rpt \
+        build/flow/results/asap7/ruhr_det/base/route.guide --cut 9.69 0 12.54
+
+=================================  ===============  ============  ==========  =======  ======
+place                              x (um)           y (um)        direction   entries  tracks
+=================================  ===============  ============  ==========  =======  ======
+die edge west of the station       0 to 2.28        6.84 to 8.55  vertical    8        9
+west station fence                 2.28 to 10.26    5.13 to 9.12  both        33       41
+halo west of the forward bank      10.83 to 11.40   6.84 to 7.98  vertical    2        4
+west edge of the forward bank, M6  10.83 to 11.97   2.28 to 7.41  horizontal  9        9
+south of the forward bank          10.83 to 11.97   0 to 2.28     horizontal  5        9
+over node 2's Gram bank, M6        110.01 to 110.58 7.41 to 7.98  horizontal  1        1
+over node 1's Gram bank, M6        201.78 to 202.35 4.56 to 5.13  horizontal  1        1
+=================================  ===============  ============  ==========  =======  ======
+
+72 of the 74 tracks lie in R5's south-west corner, at the same places; the other two are single
+M6 edges over the west part of the Gram banks of nodes 2 and 1 (``fakeram_256x64`` at x = 109.46
+and 199.10 um), where M6 alone is open to horizontal wires and keeps 7 tracks after its reserve.
+West of x = 12.54 um the guides of B2 cross y = 9.69 um 509 times (M3 212, M5 167, M7 130), 118 of
+them on ``pass_in`` nets, against 540 and 108 on R5. The corner's crowding thus stands as on R5, a
+little lower; why B2 ends 30 tracks below R5 (its placement differs by the 44 fixed spare-cell
+islands) was not traced.

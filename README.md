@@ -160,10 +160,11 @@ Open, and why:
   in the RTL.
 - The abstract obstructs M8 as well as M1 to M7, because the block's own supply mesh runs there
   (integration notes, "Hand-off views").
-- The global route of the base ends 97 tracks over the layer reserves on 91 edges, none over
-  capacity, and detailed routing closed with no violation. On R5, 103 of its 104 such tracks lay in
-  the south-west corner, where the scan order by clock gate crowds the west station's fence (design
-  review, F4); the edges of the base were not located.
+- The global route of the base ends 74 tracks over the layer reserves on 74 edges after its repairs
+  (97 on 91 in its first route), none over capacity, and detailed routing closed with no violation.
+  72 of them lie in the south-west corner, as 103 of R5's 104 did, where the scan order by clock gate
+  crowds the west station's fence (design review, F4; runs, record "F4", section "The base of
+  release 1.2"); why the base ends below R5 was not traced.
 - The node count is accepted from 3 to 5 by synthesis, but the stream ports are written for four
   lanes, so only four nodes elaborate cleanly (design review, W3). Only four nodes are built.
 
