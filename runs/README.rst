@@ -55,8 +55,9 @@ S9   c5cbd37        synthesis, also list  -            -         -           -  
 B1   135ddbc        sign-off, stopped     +35.2 [22]_  0         +10 [22]_   -         0       -                  `S6 to K1 <b2_k1_spares_eco.rst>`_
 B2   b05cc6f        sign-off, GDS         +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `S6 to K1 <b2_k1_spares_eco.rst>`_
 K1   b05cc6f        metal ECO, sign-off   +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `S6 to K1 <b2_k1_spares_eco.rst>`_
-V4   dee3f47        release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V4, V5 <v4_release_1_2.rst>`_
-V5   33369de [23]_  release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V4, V5 <v4_release_1_2.rst>`_
+V4   dee3f47        release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V4 to V6 <v4_release_1_2.rst>`_
+V5   33369de [23]_  release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V4 to V6 <v4_release_1_2.rst>`_
+V6   33369de        release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V4 to V6 <v4_release_1_2.rst>`_
 ===  =============  ====================  ===========  ========  ==========  ========  ======  =================  =====================================
 
 .. [1] The synthesis tool's own estimate of the layout (wires, clock tree, port buffers). With ideal

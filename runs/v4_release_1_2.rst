@@ -1,5 +1,5 @@
-V4 and V5: the release runs of release 1.2
-==========================================
+V4 to V6: the release runs of release 1.2
+=========================================
 
 V4 ran ``make signoff SIGNOFF_ARGS=--release RUN_NAME=V4`` on a clean clone of commit ``dee3f47``,
 with ``build/`` linked to an empty folder. It rebuilt the base from the sources to GDS, placed
@@ -94,9 +94,64 @@ Its figures equal V4's, the mutants included (29 of 30, 18 of 20, survivors 13, 
 the run that passed every step at the release commit; V4 is the last rebuild from a clean
 checkout.
 
+V6
+--
+
+V6 ran ``make signoff SIGNOFF_ARGS=--release RUN_NAME=V6`` on a clean clone of the release commit
+``33369de``, with ``build/`` linked to an empty folder and nothing else on the machine. All 27 steps
+passed in 104 minutes:
+
+====================  ========  =====================  ========  ====================  ========
+step                  time (s)  step                   time (s)  step                  time (s)
+====================  ========  =====================  ========  ====================  ========
+synthesis             24        base-frozen            159       reset-x-netlist       3
+placement             81        eco-unit-tests         2         scan-shift            18
+check-floorplan       3         eco-synthesis          25        pass-through-proof    12
+clock-tree            58        eco-equivalence-synth  67        vt-share              2
+global-route          23        eco-layout             239       clock-report          13
+detailed-route        566       eco-equivalence        66        read-path-report      154
+hold-eco              685       eco-signoff            3,167     port-sram-paths       124
+finish                43        reset-x                1         bus-plan              25
+release-start         102                                        views                 90
+                                                                 checks-selftest       85
+====================  ========  =====================  ========  ====================  ========
+
+The base's synthesized netlist and finished DEF, and the ECO's synthesized netlist and finished
+DEF, have the same SHA-256 sums as those of the development build of B2 and K1 (base DEF
+``04193a1d...``, ECO DEF ``29c96461...``). The base's frozen check against release 1.0 passed
+(``PASS frozen 3 of 3 items passed``, verdict PARTIAL as intended). The sign-off command with the
+release bars gave, on the ECO's layout::
+
+    PASS  frozen       4 of 4 items passed, 608 s
+    PASS  drc          3 of 3 items passed, 1935 s
+    PASS  mutants      2 of 2 items passed, 1979 s
+            note: survivor 13 (all): .../eco/src/rtl/pivot_unit.sv:133: ...
+            note: survivor 91 (control): .../eco/src/rtl/item_fifo.sv:34: ...
+            note: survivor 97 (control): .../eco/src/rtl/node.sv:637: ...
+            note: survivor 112 (control): .../eco/src/rtl/item_fifo.sv:66: ...
+    PASS  rtl          7 of 7 items passed, 2146 s
+            note: not a full proof: 1135 of 60759 compare points rest on 20000 random cycles
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ruhr_det-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with nothing open; ``runs/v6_signoff_report.txt`` holds the lines of its log. Its figures are K1's,
+the mutants included (29 of 30, 17 of 20, survivors 13, 91, 97 and 112), and the record check found
+every figure equal to K1's rows of ``runs/signoff.csv``: setup +48.8 ps and hold +24.6 ps at SS,
+hold +9.5 ps at FF, 71,662 cells after synthesis, 14,177.8 um2, 5,488 nJ, 108.8 mW, IR drop 2.36%,
+0 cells removed, resized or moved and 72 nets rerouted by the frozen check. The own checks gave the
+figures of V4: the pass-through proof passed (529 bits, two flip-flops each), the scan shift of 32
+chains in 1,600 cycles, reset X on the patched RTL and on the routed netlist, SLVT 0% of 85,430
+logic cells, no port path through an SRAM pin, the clock report (``clk`` register skew 29.7 ps),
+the read-path report (worst setup +48.8 ps, as the sign-off run), the views (clock to
+``estimate_valid`` at 4 fF 387.5 to 413.9 ps in the slow model and 222.2 to 236.2 ps in the fast
+one, each written in a session of its own corner), and the self-test of the own checks (11 cases).
+
+V6 is the release run of release 1.2: a clean checkout of the release commit, every step passed.
+
 Not done
 --------
 
-The DRC of V4 and V5 drew the default windows only; the further draws of finding F2 were left for
-a session of their own. V5 was not a clean rebuild: it reused V4's build of the same sources. The
-timing models' clock tree paths were not read from the views of V4.
+The DRC of V4, V5 and V6 ran the default draw; the further draws of finding F2 ran on V6's layout
+after it (record "F2: DRC coverage of the release layout"). The timing models' clock tree paths
+were not read from the views.

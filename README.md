@@ -27,26 +27,25 @@ read-only REVISION register at offset 0x1C (reading 0x0000_0102) that a metal-on
 the register is the patch `eco/revision.patch`, which make applies to a copy of the tree
 ([runs/b2_k1_spares_eco.rst](runs/b2_k1_spares_eco.rst)).
 
-Release 1.2 is commit `33369de`. `make signoff SIGNOFF_ARGS=--release RUN_NAME=V4` on a clean
-checkout of commit `dee3f47` rebuilt the base and the ECO from the sources. The ECO's configuration
-with the release bars gave `SIGNOFF PASS ruhr_det-eco: 30 passed` (not applicable: antenna,
-rebuilt, levels, faults) with nothing open, and the base's frozen check against release 1.0 passed.
-One of the 27 steps failed: the tracer of the pass-through proof stopped at the kit's clock
-inverters, which timing repair had put into the scan-enable tree. Commit `33369de` lets it trace
-through them. Between the two commits only that tracer, the area and power report script, the
-Makefile's picture rule, documents and run records changed. V5 repeated the release run on V4's
-checkout moved to `33369de`: make found every layout stage up to date, and the base's frozen check,
-the ECO's whole sign-off run with the release bars and every own check ran again. All 27 steps passed, and the sign-off command gave `SIGNOFF PASS ruhr_det-eco: 30 passed` again with nothing open
-([runs/v4_release_1_2.rst](runs/v4_release_1_2.rst)). V5 reused V4's build, so the last rebuild
-from a clean checkout is V4's. Later commits change only documents and run records.
+Release 1.2 is commit `33369de`. `make signoff SIGNOFF_ARGS=--release RUN_NAME=V6` on a clean
+checkout of that commit rebuilt the base and the ECO from the sources, with the same netlists and
+DEF files as the development builds B2 and K1, and passed all 27 steps in 104 minutes. The ECO's
+configuration with the release bars gave `SIGNOFF PASS ruhr_det-eco: 30 passed` (not applicable:
+antenna, rebuilt, levels, faults) with nothing open, the base's frozen check against release 1.0
+passed, and every own check passed on the ECO's layout
+([runs/v4_release_1_2.rst](runs/v4_release_1_2.rst), [runs/v6_signoff_report.txt](runs/v6_signoff_report.txt)).
+The earlier release runs V4 (clean checkout of `dee3f47`, where the pass-through proof's tracer
+stopped at the kit's clock inverters in the scan-enable tree, fixed by `33369de`) and V5 (V4's
+build moved to `33369de`) are in the same record. Later commits change only documents and run
+records.
 
 The figures come from the whole sign-off run of the ECO's layout K1 (`make eco-signoff-run
 SIGNOFF_ARGS=--record` at commit `b05cc6f`, which renewed the ECO's rows of
-[runs/signoff.csv](runs/signoff.csv)) and from the release run V4, at SS, 0.63 V, 100 C with 5% OCV
+[runs/signoff.csv](runs/signoff.csv)) and from the release runs V4 and V6, at SS, 0.63 V, 100 C with 5% OCV
 and extracted parasitics unless another run is named. The base layout B2 was judged by its own whole
 sign-off run. Those of release 1.1 come from R5 and V3, those of release 1.0 from V2.
 
-| target | specification or goal | release 1.2 (K1, V4) | release 1.1 (R5, V3) | release 1.0 (V2) | check |
+| target | specification or goal | release 1.2 (K1, V4, V6) | release 1.1 (R5, V3) | release 1.0 (V2) | check |
 |---|---|---|---|---|---|
 | standard cells after synthesis (`synth_cells`) | at most 71,940 | 71,662 of the patched RTL (K1), 71,751 of the base's (B2) | 71,751 | 79,937 | sign-off `goals` |
 | standard-cell area, finished layout (`cell_area_um2`) | at most 14,300 um2 (14,080 and 220 for spare cells) | 14,177.8, of which 101.4 in spare cells | 14,061.3 | 15,643.6 | sign-off `goals` |
@@ -72,13 +71,13 @@ sign-off run. Those of release 1.1 come from R5 and V3, those of release 1.0 fro
 | outline and pins | frozen at release 1.0 | unchanged: base against release 1.0 placed again, ECO against the base (base layers too) | unchanged | die 324.0 x 129.6 um | sign-off `frozen` |
 | spare cells | about 1% of the logic cells, every point of the rows within about 40 um of an island | 880 cells in 44 islands, farthest row point 27.7 um from an island | none | none | `make spare-map` |
 | REVISION register | 0x0000_0102 at 0x1C, read-only, by metal alone | 22 spare cells, 52 nets routed again; 0 cells removed, resized or moved | offset unmapped | offset unmapped | ECO's sign-off `frozen`, `equiv`, `rtl`, bench run registers |
-| pass-through | exactly two cycles on the netlist | proved by trace and by equivalence on the ECO's routed netlist (V5; V4's tracer stopped at clock inverters in the scan-enable tree, fixed in `33369de`) | proved | proved | `make pass-through-proof` |
+| pass-through | exactly two cycles on the netlist | proved by trace and by equivalence on the ECO's routed netlist (V5, V6; V4's tracer stopped at clock inverters in the scan-enable tree, fixed in `33369de`) | proved | proved | `make pass-through-proof` |
 | port paths through SRAM pins | none (timing models hold no SRAM arc) | none on the ECO's layout | none (R5, rerun) | none (R4) | `make port-sram-paths` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | the same | the same | sign-off `coverage` |
-| mutants | both bars with the testbench alone | 29 of 30, 17 of 20 in K1 (survivors 13, 91, 97, 112); 29 of 30, 18 of 20 in V4 and in the base's run B2 (13, 91, 98) | the same | 28 of 30, 19 of 20 | sign-off `mutants` |
+| mutants | both bars with the testbench alone | 29 of 30, 17 of 20 in K1 and V6 (survivors 13, 91, 97, 112); 29 of 30, 18 of 20 in V4 and in the base's run B2 (13, 91, 98) | the same | 28 of 30, 19 of 20 | sign-off `mutants` |
 | RTL comparison | every register paired, no `[[retimed]]` entry | 1,135 of 60,759 points rest on random cycles, the rest proved, no `[[retimed]]` | 3,696 of 58,521, arrays under `[[retimed]]` | proved | sign-off `rtl` |
 | DRC and LVS | no error beyond a stock block's | none outside the stock classes, router 0; the further draws of the DRC were not run (below) | none; 225 of 429 windows over four draws | none; 336 of 429 windows | sign-off `drc`, `lvs` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS ruhr_det-eco with the release bars, 30 passed, nothing open (V4, V5); base frozen check PASS; own checks 27 of 27 steps (V5) | SIGNOFF PASS (V3) | SIGNOFF PASS (V2) | `make signoff SIGNOFF_ARGS=--release` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS ruhr_det-eco with the release bars, 30 passed, nothing open (V4, V5, V6); base frozen check PASS; own checks 27 of 27 steps (V5, V6) | SIGNOFF PASS (V3) | SIGNOFF PASS (V2) | `make signoff SIGNOFF_ARGS=--release` |
 
 The goals stand in the two sign-off configurations: cells after synthesis and block time in
 `signoff/ruhr_det.toml`, which CI judges on the placed base, the base's cell area and energy in
@@ -124,7 +123,7 @@ chains; the floorplan with 44 islands of spare cells, power grid, placement, clo
 repair, routing, GDS and the hold ECO with its recovery of hold cells on the routed database; the
 metal-only REVISION ECO on the finished base (`make eco-final`) with its own sign-off configuration
 and frozen check; the whole sign-off runs of the base (B2) and of the ECO (K1, recorded); the release
-run V4 with the release bars; the project's own checks (floorplan, scan shift, reset X, pass-through
+run V6 with the release bars on a clean checkout of the release commit; the project's own checks (floorplan, scan shift, reset X, pass-through
 proof, port paths through SRAM pins, SLVT share, clock report), each of which fails on a bad input;
 the routed bus plan and the read-path report; the spare-cell map; the area and power report
 (`make area-report`); and the hand-off views (`make views`), which chip integration receives as the
@@ -134,10 +133,6 @@ integration notes describe. Findings F3 to F5 of the review of release 1.1 are r
 
 Open, and why:
 
-- The release run on a clean checkout of the release commit `33369de` was not made for want of
-  time. V4 rebuilt everything from a clean checkout of `dee3f47` and failed one own step, the
-  pass-through proof's tracer, which `33369de` fixes; V5 passed every step on V4's build at
-  `33369de`.
 - DRC coverage (design review, F2 and G1): the sign-off DRC of K1 and V4 ran its default draw
   only. Seeds 1 to 8 and 50 to 52 and further draws on the release layout, rebuilt from the release
   commit, with nothing else on the machine, need about two hours and were left for a session of
@@ -201,8 +196,8 @@ SRAM pins, the routed bus plan (with `RUN_NAME` naming the run), the hand-off vi
 of the own checks. `SIGNOFF_ARGS` goes to the sign-off runs: `--record` renews `runs/signoff.csv`, and
 `--release` applies the release bars to the ECO's run and judges the base by its frozen check against
 release 1.0 alone (`make frozen-run`, whose verdict is PARTIAL and which fails unless that check
-passes), because the bars take no single check. The release run took about 110 minutes from a clean
-checkout (run V4), most of it in the ECO's sign-off run; the whole run of the base adds about 55 minutes.
+passes), because the bars take no single check. The release run took 104 minutes from a clean
+checkout (run V6), most of it in the ECO's sign-off run; the whole run of the base adds about 55 minutes.
 `make drc-seeds SEEDS="1 2"` runs the sign-off DRC on further window draws and tallies the windows
 covered. `make area-report` writes the area and power report of the finished layout.
 `make doc/images/floorplan.png` draws the specification's floorplan picture. Other targets are
