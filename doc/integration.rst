@@ -37,9 +37,9 @@ the chip:
   1.1). The static IR drop is 1.70% on VDD and 2.36% on VSS.
 
 Unless another run is named, the figures in these notes come from the ECO's layout K1 of release
-1.2, from its whole sign-off run, or from the release run V4, which rebuilt the same layout from
-a clean checkout and wrote the hand-off views from it. Older figures name their run: R5 is the
-layout of release 1.1 and R4 that of release 1.0.
+1.2, from its whole sign-off run, or from the release runs V4 and V6, which rebuilt the same layout
+from clean checkouts (V6 of the release commit) and wrote the hand-off views from it. Older figures
+name their run: R5 is the layout of release 1.1 and R4 that of release 1.0.
 
 Changes for integration in release 1.1
 ======================================
@@ -259,19 +259,21 @@ clock tree must deliver ``clk`` and ``hclk`` to the block's pins earlier by the 
 insertion delay.
 
 =====================================  ==============  ==============  ==============  ==============  =======================
-figure                                 V4, SS (ps)     V4, FF (ps)     R5, SS (ps)     R5, FF (ps)     source
+figure                                 V6, SS (ps)     V6, FF (ps)     R5, SS (ps)     R5, FF (ps)     source
 =====================================  ==============  ==============  ==============  ==============  =======================
 ``clk`` mean arrival at registers      280.0           163.0           266.9           157.9           ``make clock-report``
 ``clk`` arrival, earliest to latest    264.4 to 294.1  152.7 to 171.6  251.6 to 284.1  147.4 to 170.8  ``make clock-report``
 ``hclk`` mean arrival at registers     76.5            45.7            68.0            39.7            ``make clock-report``
-``clk`` tree path in the model         not read        not read        232.3 to 280.1  137.6 to 168.9  timing models
-``hclk`` tree path in the model        not read        not read        50.7 to 55.4    31.2 to 34.4    timing models
+``clk`` tree path in the model         249.0 to 294.3  146.0 to 171.2  232.3 to 280.1  137.6 to 168.9  timing models
+``hclk`` tree path in the model        51.9 to 56.2    34.0 to 37.5    50.7 to 55.4    31.2 to 34.4    timing models
 =====================================  ==============  ==============  ==============  ==============  =======================
 
-V4 is the release run of release 1.2, on the ECO's layout, and R5 the layout of release 1.1. The
-tree paths are the models' minimum and maximum clock tree path at a clock transition of 0, without
-a derate; they were not read from the models of V4. The chip's clock tree must be balanced again
-for release 1.2, whose ``clk`` arrives about 13 ps later on average at SS than in release 1.1, on
+V6 is the release run of release 1.2, on the ECO's layout (V4 gave the same clock report), and R5
+the layout of release 1.1. The tree paths are the models' minimum and maximum clock tree path of
+the rising edge at a clock transition of 0, without a derate: the first entry of the ``cell_rise``
+table of the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs in
+``ruhr_det_slow.lib`` and ``ruhr_det_fast.lib`` of V6, each written in a session of its own corner.
+The chip's clock tree must be balanced again for release 1.2, whose ``clk`` arrives about 13 ps later on average at SS than in release 1.1, on
 a tree built anew for the new placement with the spare flip-flops among its sinks. The west and
 east port registers are 7.2 ps apart at SS.
 
@@ -485,11 +487,11 @@ State of the block
 ==================
 
 The block is signed off as release 1.2. The figures below come from the ECO's layout K1, its whole
-sign-off run and the release run V4 on a clean checkout, beside those of release 1.1 (layout R5,
-release run V3), at SS with 5% OCV unless another corner is named.
+sign-off run and the release runs V4 and V6 on clean checkouts, beside those of release 1.1
+(layout R5, release run V3), at SS with 5% OCV unless another corner is named.
 
 ==============================  ================================  ================================
-item                            release 1.2 (K1, V4)              release 1.1 (R5, V3)
+item                            release 1.2 (K1, V4, V6)          release 1.1 (R5, V3)
 ==============================  ================================  ================================
 die                             324.0 × 129.6 um                  324.0 × 129.6 um
 core                            319.68 × 125.28 um                319.68 × 125.28 um
