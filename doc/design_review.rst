@@ -444,8 +444,8 @@ Spare cells and metal-only ECO
 Release 1.2 puts spare cells into the base layers of release 1.1 and adds a read-only REVISION
 register by an ECO that changes only metal. Findings F1 to F5 come from the review of release
 1.1, and G1 to G5 from the review of this job's plan. The last column names the check and its
-result on the base layout B2, the ECO layout K1 and the release run V4 (Runs, records "S6 to S9,
-B1, B2, K1" and "V4").
+result on the base layout B2, the ECO layout K1 and the release runs V4 and V6 (Runs, records
+"S6 to S9, B1, B2, K1", "V4 to V6" and "F2: DRC coverage of the release layout").
 
 .. list-table::
    :header-rows: 1
@@ -476,8 +476,11 @@ B1, B2, K1" and "V4").
      - medium
      - Seeds 1 to 8 and 50 to 52 and further draws run on the release layout, rebuilt from the
        release commit, with nothing else on the machine, in a session of their own (G1).
-     - Not run in this release's session (open): the whole runs and the release run took the
-       machine time. The default draw of K1 and V4 is recorded.
+     - Run D3 on V6's layout, alone on the machine: the default draw and seeds 1 to 22 and 50
+       to 52 covered 360 of 429 windows (83.9%; 324 after the eleven named draws), no marker
+       outside the stock classes. The 95% aimed at was not reached (open): the draw favours the
+       middle rows and the last seeds added one window or none; the 69 windows left are listed
+       (Runs, record "F2").
    * - F3
      - Mutant 112 drops the first item that node 3's vector input queue puts into its ring
        after a reset, and no bench run shows it.
@@ -503,14 +506,15 @@ B1, B2, K1" and "V4").
      - medium
      - The check is a script of its own (``make port-sram-paths``), and ``make signoff`` runs it
        on the ECO layout.
-     - R5 passes (Runs, record "F5"), and so does the release layout in V4.
+     - R5 passes (Runs, record "F5"), and so does the release layout in V4 and V6.
    * - G1
      - A whole run of the base, a whole run of the ECO, the release run and eleven DRC draws
        do not fit one session, and DRC draws beside a release run once stopped it.
      - high
      - The order is the naming fix, the base, the ECO, the release run, and the DRC draws go to
        a session of their own on the release layout rebuilt from its commit.
-     - The run records of B2, K1 and V4; the DRC draws stay open (F2).
+     - The run records of B2, K1, V4 to V6, and the DRC draws on V6's layout in a session
+       of their own after the release run (run D3; F2).
    * - G2
      - The release bars take no single check, so the base's frozen check against release 1.0
        needs a call of its own, and ``--release`` with ``--only frozen`` is refused.
@@ -518,14 +522,15 @@ B1, B2, K1" and "V4").
      - ``make signoff`` at a release runs the base's configuration with ``--only frozen`` and
        without the bars (PARTIAL), and fails unless its frozen check passes; the ECO's
        configuration runs in full with the bars.
-     - The release run V4.
+     - The release runs V4 and V6.
    * - G3
      - The control plane's unit bench expects ERROR at word 7 (0x1C), which reads OKAY after
        the ECO, and nothing ran the unit benches on the patched copy.
      - medium
      - The patch starts that loop at word 8 and keeps a refused write at 0x1C. CI and ``make
        signoff`` run both unit benches on the patched copy.
-     - CI on every landing (``eco-unit-tests``, ``eco-signoff-sources``) and the release run V4.
+     - CI on every landing (``eco-unit-tests``, ``eco-signoff-sources``) and the release runs V4
+       and V6.
        The patched benches fail on the unpatched RTL.
    * - G4
      - An RTL change for F1 would change the frozen design's RTL, and a 'tool:' row for it

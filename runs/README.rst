@@ -58,6 +58,7 @@ K1   b05cc6f        metal ECO, sign-off   +48.8 [9]_   0         +9.5 [9]_   74 
 V4   dee3f47        release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V4 to V6 <v4_release_1_2.rst>`_
 V5   33369de [23]_  release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V4 to V6 <v4_release_1_2.rst>`_
 V6   33369de        release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V4 to V6 <v4_release_1_2.rst>`_
+D3   33369de        DRC, 26 draws [24]_   -            -         -           -         0       -                  `D3 <drc_coverage_rel12.rst>`_
 ===  =============  ====================  ===========  ========  ==========  ========  ======  =================  =====================================
 
 .. [1] The synthesis tool's own estimate of the layout (wires, clock tree, port buffers). With ideal
@@ -107,3 +108,5 @@ V6   33369de        release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 
 .. [23] The checkout of V4, moved to a commit that only changes the pass-through proof's tracer and
    documents. Make found every layout stage up to date, so the layout is that of V4; the base's frozen
    check, the ECO's whole sign-off run with the release bars and every own check ran again.
+.. [24] No marker outside the stock classes in 360 of the die's 429 windows, drawn by the sign-off
+   DRC on the release layout of V6 with the default draw of V6 and seeds 1 to 22 and 50 to 52.

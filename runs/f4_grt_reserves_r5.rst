@@ -183,17 +183,17 @@ gives 59 entries and 74 tracks::
     python3 scripts/grt_edges.py build/flow/reports/asap7/ruhr_det/base/congestion_post_recover_power.rpt \
         build/flow/results/asap7/ruhr_det/base/route.guide --cut 9.69 0 12.54
 
-=================================  ===============  ============  ==========  =======  ======
-place                              x (um)           y (um)        direction   entries  tracks
-=================================  ===============  ============  ==========  =======  ======
-die edge west of the station       0 to 2.28        6.84 to 8.55  vertical    8        9
-west station fence                 2.28 to 10.26    5.13 to 9.12  both        33       41
-halo west of the forward bank      10.83 to 11.40   6.84 to 7.98  vertical    2        4
-west edge of the forward bank, M6  10.83 to 11.97   2.28 to 7.41  horizontal  9        9
-south of the forward bank          10.83 to 11.97   0 to 2.28     horizontal  5        9
-over node 2's Gram bank, M6        110.01 to 110.58 7.41 to 7.98  horizontal  1        1
-over node 1's Gram bank, M6        201.78 to 202.35 4.56 to 5.13  horizontal  1        1
-=================================  ===============  ============  ==========  =======  ======
+=================================  ================  ============  ==========  =======  ======
+place                              x (um)            y (um)        direction   entries  tracks
+=================================  ================  ============  ==========  =======  ======
+die edge west of the station       0 to 2.28         6.84 to 8.55  vertical    8        9
+west station fence                 2.28 to 10.26     5.13 to 9.12  both        33       41
+halo west of the forward bank      10.83 to 11.40    6.84 to 7.98  vertical    2        4
+west edge of the forward bank, M6  10.83 to 11.97    2.28 to 7.41  horizontal  9        9
+south of the forward bank          10.83 to 11.97    0 to 2.28     horizontal  5        9
+over node 2's Gram bank, M6        110.01 to 110.58  7.41 to 7.98  horizontal  1        1
+over node 1's Gram bank, M6        201.78 to 202.35  4.56 to 5.13  horizontal  1        1
+=================================  ================  ============  ==========  =======  ======
 
 72 of the 74 tracks lie in R5's south-west corner, at the same places; the other two are single
 M6 edges over the west part of the Gram banks of nodes 2 and 1 (``fakeram_256x64`` at x = 109.46

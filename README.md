@@ -76,7 +76,7 @@ sign-off run. Those of release 1.1 come from R5 and V3, those of release 1.0 fro
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | the same | the same | sign-off `coverage` |
 | mutants | both bars with the testbench alone | 29 of 30, 17 of 20 in K1 and V6 (survivors 13, 91, 97, 112); 29 of 30, 18 of 20 in V4 and in the base's run B2 (13, 91, 98) | the same | 28 of 30, 19 of 20 | sign-off `mutants` |
 | RTL comparison | every register paired, no `[[retimed]]` entry | 1,135 of 60,759 points rest on random cycles, the rest proved, no `[[retimed]]` | 3,696 of 58,521, arrays under `[[retimed]]` | proved | sign-off `rtl` |
-| DRC and LVS | no error beyond a stock block's | none outside the stock classes, router 0; the further draws of the DRC were not run (below) | none; 225 of 429 windows over four draws | none; 336 of 429 windows | sign-off `drc`, `lvs` |
+| DRC and LVS | no error beyond a stock block's | none outside the stock classes, router 0; 360 of 429 windows over 26 draws on V6 (D3), short of the 95% aimed at (below) | none; 225 of 429 windows over four draws | none; 336 of 429 windows | sign-off `drc`, `lvs` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS ruhr_det-eco with the release bars, 30 passed, nothing open (V4, V5, V6); base frozen check PASS; own checks 27 of 27 steps (V5, V6) | SIGNOFF PASS (V3) | SIGNOFF PASS (V2) | `make signoff SIGNOFF_ARGS=--release` |
 
 The goals stand in the two sign-off configurations: cells after synthesis and block time in
@@ -133,13 +133,13 @@ integration notes describe. Findings F3 to F5 of the review of release 1.1 are r
 
 Open, and why:
 
-- DRC coverage (design review, F2 and G1): the sign-off DRC of K1 and V4 ran its default draw
-  only. Seeds 1 to 8 and 50 to 52 and further draws on the release layout, rebuilt from the release
-  commit, with nothing else on the machine, need about two hours and were left for a session of
-  their own after the release run. On R5 the default draw and seeds 1 to 3 covered 225 of the 429
-  windows ([runs/drc_coverage_r5.rst](runs/drc_coverage_r5.rst)), against 336 on R4; the windows of
-  the release layout are not tallied yet. `make drc-seeds SEEDS="1 2 3" SIGNOFF_CONFIG=signoff/ruhr_det_eco.toml
-  DRC_DEFAULT_DRAW=build/signoff/eco/drc FLOW_OUTPUT=build/flow/ruhr_det/revision` runs them on the ECO's layout.
+- DRC coverage (design review, F2 and G1): on the release layout of V6, with nothing else on the
+  machine, the default draw of V6 and seeds 1 to 22 and 50 to 52 covered 360 of the 429 windows
+  (83.9%) with no marker outside the stock classes; the eleven draws that F2 names covered 324
+  (75.5%). The aim of 95% was not reached: the draw favours the middle rows, the last seeds added
+  one window or none, and 69 windows, most on the north and south edges, have never been checked
+  ([runs/drc_coverage_rel12.rst](runs/drc_coverage_rel12.rst), run D3, with the list). On R5 four
+  draws covered 225 and on R4 twelve covered 336.
 - Four mutants survive the testbench, as in release 1.1: 13 and 97 (the held-entry path of the head's
   pivot broadcast, and node 3's first column window), 91 (the write position of a one-entry fold
   queue) and 112 (the ring pointer of node 3's vector input queue, whose ring no bench run writes;
