@@ -15,7 +15,7 @@ all: place
 -include flow/timing_report.mk
 -include flow/pictures.mk
 -include flow/area_report.mk
--include flow/eco.mk
+-include flow/release.mk
 
 # reference model and its test inputs
 cases:
@@ -65,7 +65,7 @@ signoff:
 clean:
 	rm -rf $(BUILD)/*
 
-# the README's picture, from the ECO's finished layout
+# the README's picture, from the finished layout of release 1.2
 doc/images/routed.png: scripts/shrink_png.py
-	$(MAKE) layout-picture LAYOUT_DEF=$(REVISION_OUTPUT)/final.def LAYOUT_PNG=$(REVISION_OUTPUT)/routed.png
-	python3 scripts/shrink_png.py $(REVISION_OUTPUT)/routed.png $@ 600
+	$(MAKE) layout-picture LAYOUT_DEF=$(RELEASE_OUTPUT)/revision/final.def LAYOUT_PNG=$(BUILD)/pictures/routed.png
+	python3 scripts/shrink_png.py $(BUILD)/pictures/routed.png $@ 600

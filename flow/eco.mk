@@ -1,4 +1,6 @@
 # metal-only ECO of release 1.2 on the finished base layout, with its patched copy of the sources
+# It runs at the release commit 33369de, whose Makefile includes it. This tree builds that layout from the
+# commit (flow/release.mk) and does not include this file.
 ECO_COPY := $(BUILD)/eco/src
 ECO_WORK := $(BUILD)/eco/work
 ECO_DESIGN := $(BUILD)/eco/design.json
@@ -50,11 +52,11 @@ $(REVISION_OUTPUT)/final.def $(REVISION_OUTPUT)/final.gds $(REVISION_OUTPUT)/fin
 
 # the ECO's netlist against the patched RTL, and the patched synthesis against it
 eco-equivalence: eco-synth $(REVISION_OUTPUT)/final.v
-	$(MAKE) -C $(ECO_COPY) -o $(abspath $(REVISION_OUTPUT)/final.v) eqcheck BUILD=$(abspath $(ECO_WORK)) \
+	$(MAKE) -C $(ECO_COPY) -o $(abspath $(REVISION_OUTPUT)/final.v) equivalence BUILD=$(abspath $(ECO_WORK)) \
 		PLACED_NETLIST=$(abspath $(REVISION_OUTPUT)/final.v)
 
 eco-equivalence-synth: eco-synth
-	$(MAKE) -C $(ECO_COPY) eqcheck-synth BUILD=$(abspath $(ECO_WORK))
+	$(MAKE) -C $(ECO_COPY) equivalence-synth BUILD=$(abspath $(ECO_WORK))
 
 # design and bench checks of the patched copy, for every landing
 eco-signoff-sources: eco-design

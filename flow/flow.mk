@@ -114,3 +114,11 @@ layout-picture: $(LAYOUT_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(LAYOUT_DEF)) LAYOUT_PNG=$(abspath $(LAYOUT_PNG)) \
 	$(FLOW_MAKE) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/layout_picture.tcl \
 		RUN_LOG_NAME_STEM=layout_picture
+
+# the spare-cell map of the placed design, committed for later metal-only changes
+SPARE_MAP ?= doc/spare_cell_map.tsv
+.PHONY: spare-map
+SPARE_DEF ?= $(PLACED_DEF)
+spare-map: $(SPARE_DEF)
+	SPARE_DEF=$(abspath $(SPARE_DEF)) SPARE_MAP=$(abspath $(SPARE_MAP)) \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/spare_map.tcl RUN_LOG_NAME_STEM=spare_map

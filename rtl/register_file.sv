@@ -29,7 +29,9 @@ module register_file (
   localparam logic [2:0] ERRORS = 3'd4;
   localparam logic [2:0] ACTIVE = 3'd5;
   localparam logic [2:0] ID = 3'd6;
+  localparam logic [2:0] REVISION = 3'd7;
   localparam logic [31:0] ID_VALUE = 32'h52444554;
+  localparam logic [31:0] REVISION_VALUE = 32'h00000102;
 
   logic       address_phase;
   logic [2:0] address_index;
@@ -51,8 +53,9 @@ module register_file (
   // address phase
   assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign address_index = ahb_haddr[4:2];
-  assign address_mapped = (ahb_haddr[11:5] == 7'd0) & (address_index != 3'd7) & (ahb_haddr[1:0] == 2'b00);
-  assign address_read_only = (address_index == STATUS) | (address_index == ACTIVE) | (address_index == ID);
+  assign address_mapped = (ahb_haddr[11:5] == 7'd0) & (ahb_haddr[1:0] == 2'b00);
+  assign address_read_only = (address_index == STATUS) | (address_index == ACTIVE) | (address_index == ID)
+                             | (address_index == REVISION);
   assign address_error = (ahb_hsize != 3'b010) | !address_mapped | (ahb_hwrite & address_read_only);
 
   always_ff @(posedge hclk) begin
@@ -135,6 +138,7 @@ module register_file (
       ERRORS: ahb_hrdata = {29'd0, errors};
       ACTIVE: ahb_hrdata = {16'd0, active_block_size, 3'd0, active_layers};
       ID: ahb_hrdata = ID_VALUE;
+      REVISION: ahb_hrdata = REVISION_VALUE;
       default: ahb_hrdata = 32'd0;
     endcase
   end

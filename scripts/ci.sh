@@ -29,10 +29,6 @@ step bench make bench
 step unit-tests make unit-tests
 step reset-x make reset-x
 
-# the REVISION patch on a copy of the tree
-step eco-unit-tests make eco-unit-tests
-step eco-signoff-sources make eco-signoff-sources
-
 # implementation through placement
 step synthesis make synth
 step signoff-mutants make signoff-mutants

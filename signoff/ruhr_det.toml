@@ -5,11 +5,12 @@ design = "design.json"
 [vars]
 stage = "final"
 layout = "build/flow/ruhr_det/final.def"
+layout_gds = "build/flow/ruhr_det/final.gds"
 
 [files]
 synth = "build/flow/ruhr_det/synth.v"
 def = "$layout"
-gds = "build/flow/ruhr_det/final.gds"
+gds = "$layout_gds"
 
 # release 1.2 goals that every stage can show
 [[goal]]

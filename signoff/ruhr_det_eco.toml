@@ -1,13 +1,13 @@
-# The REVISION register of release 1.2, added by a metal-only ECO on the finished base layout. The patched
-# RTL and bench are those of the copy that make builds from eco/revision.patch.
+# The layout of release 1.2: the base layers of its commit with the metal-only REVISION ECO, rebuilt from that
+# commit by scripts/release_1_2.sh and judged with the RTL, bench and synthesis of this tree.
 include = ["signoff/ruhr_det.limits.toml", "signoff/ruhr_det.common.toml"]
 name = "ruhr_det-eco"
-design = "build/eco/design.json"
+design = "design.json"
 
 [files]
-synth = "build/eco/work/flow/ruhr_det/synth.v"
-def = "build/flow/ruhr_det/revision/final.def"
-gds = "build/flow/ruhr_det/revision/final.gds"
+synth = "build/flow/ruhr_det/synth.v"
+def = "build/release_1_2/src/build/flow/ruhr_det/revision/final.def"
+gds = "build/release_1_2/src/build/flow/ruhr_det/revision/final.gds"
 
 # release 1.2 goals
 [[goal]]
@@ -28,5 +28,5 @@ max = 5572
 
 # only metal may change against the finished base layout
 [frozen]
-start = "build/flow/ruhr_det/final.def"
+start = "build/release_1_2/src/build/flow/ruhr_det/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
