@@ -156,6 +156,25 @@ unit-tests:
 	done
 	@echo "item queue unit bench: 2 runs passed"
 
+# core resets of one and two clk cycles at 101 points of a Cholesky, then power-up resets of one to
+# four clk cycles from random register states, each followed by three blocks checked against the model
+RESET_PULSE_DIR := $(BUILD)/reset_pulses
+RESET_PULSE_OPTIONS := --timescale 1ns/1ps --threads $(TOOL_THREADS) --top core_reset_pulse_tb -y rtl/models -y tb/models
+.PHONY: reset-pulses
+reset-pulses:
+	@mkdir -p $(RESET_PULSE_DIR)
+	$(SIM_EXE) sim $(RESET_PULSE_OPTIONS) tb/core_reset_pulse_tb.sv $(RTL_FILES) +test=sweep \
+		> $(RESET_PULSE_DIR)/sweep.log 2>&1; status=$$?; \
+		grep -h '^TEST' $(RESET_PULSE_DIR)/sweep.log; grep -m 4 -h '^ERROR' $(RESET_PULSE_DIR)/sweep.log; \
+		[ $$status -eq 0 ] && grep -q '^TEST PASS sweep' $(RESET_PULSE_DIR)/sweep.log
+	@failed=0; for cycles in 1 2 3 4; do for seed in 1 2; do \
+		log=$(RESET_PULSE_DIR)/power_up_$${cycles}_$$seed.log; \
+		$(SIM_EXE) sim $(RESET_PULSE_OPTIONS) --two-state=random:$$seed --two-state-module ruhr_det \
+			tb/core_reset_pulse_tb.sv $(RTL_FILES) +test=power_up +reset_cycles=$$cycles > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^TEST PASS power_up' $$log; then echo "pass  power-up reset of $$cycles cycles, seed $$seed"; \
+		else echo "FAIL  power-up reset of $$cycles cycles, seed $$seed: $$(grep -m 1 -h '^ERROR\|TEST FAIL' $$log)"; failed=1; fi; \
+	done; done; exit $$failed
+
 # the testbench's runs in the four-state simulator, as listed in design.json
 BENCH_DIR := $(BUILD)/bench
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
