@@ -47,8 +47,9 @@ module config_crossing (
     .data_out (need_sync)
   );
 
-  // A request cut by hresetn can still reach the core's capture register for about three clk cycles, so no new
-  // request starts until three hclk cycles after the reset.
+  // A request cut by hresetn can still be captured by the core after the reset, and its acknowledge can still
+  // come back. No new request starts until three hclk cycles after the reset, which outlasts both only while the
+  // clk period is below 6/5 of the hclk period.
   assign idle = !request & !acknowledge_sync & settle[2];
   assign automatic_commit = need_sync & idle & !pending & !core_in_reset;
   assign launch = pending & idle & !core_in_reset;

@@ -648,9 +648,18 @@ module ruhr_det #(
     end
   end
 
+  // A core reset at any of the last twelve edges drops the pivot, so it drops the check as well. The sampled
+  // history runs on through the reset, and disable iff alone would still see accumulations from before a
+  // reset shorter than twelve cycles.
+  let recent_core_reset = $past(core_reset, 1) || $past(core_reset, 2) || $past(core_reset, 3) || $past(core_reset, 4)
+                          || $past(core_reset, 5) || $past(core_reset, 6) || $past(core_reset, 7)
+                          || $past(core_reset, 8) || $past(core_reset, 9) || $past(core_reset, 10)
+                          || $past(core_reset, 11) || $past(core_reset, 12);
+
   for (genvar index = 0; index < NODE_COUNT; index++) begin : g_pivot_loop
     assert property (@(posedge clk) disable iff (core_reset)
-                     $past(accumulated, 12) |-> pivot_known[index] && (pivot_id[index] == $past(accumulated_id, 12)))
+                     $past(accumulated, 12) && !recent_core_reset
+                     |-> pivot_known[index] && (pivot_id[index] == $past(accumulated_id, 12)))
       else $error("r(j) reached node %0d more than 12 cycles after the last accumulation of a(j,j)", index);
   end
 

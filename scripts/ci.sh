@@ -28,6 +28,7 @@ step model-test make model-test
 step bench make bench
 step unit-tests make unit-tests
 step reset-x make reset-x
+step reset-pulses make reset-pulses
 
 # implementation through placement
 step synthesis make synth

@@ -38,6 +38,7 @@ step signoff make release-signoff-run SIGNOFF_ARGS="${SIGNOFF_ARGS:-}"
 
 # own checks on the ECO's layout, and the RTL's reset checks
 step reset-x make reset-x
+step reset-pulses make reset-pulses
 step reset-x-netlist make release-checks CHECK_TARGET=reset-x-netlist
 step scan-shift make release-checks CHECK_TARGET=scan-shift
 step pass-through-proof make release-checks CHECK_TARGET=pass-through-proof
