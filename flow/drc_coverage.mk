@@ -9,6 +9,7 @@ DRC_DEFAULT_DRAW ?= $(BUILD)/signoff/full/drc
 DRC_DRAWS = $(if $(wildcard $(DRC_DEFAULT_DRAW)/window*.gds*),$(DRC_DEFAULT_DRAW)) $(DRC_SEED_RUNS)
 
 DRC_WINDOWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_DEF ?= $(FLOW_OUTPUT)/final.def
 DRC_MACRO_LEFS := $(foreach master,fakeram_256x64 fakeram7_128x64 fakeram7_256x32,\
 	$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
@@ -16,7 +17,7 @@ DRC_MACRO_LEFS := $(foreach master,fakeram_256x64 fakeram7_128x64 fakeram7_256x3
 
 drc-seeds: $(DRC_SEED_RUNS)
 	@mkdir -p $(DRC_SEEDS_DIR)
-	$(DRC_WINDOWS_PYTHON) scripts/drc_windows.py --def $(FLOW_OUTPUT)/final.def \
+	$(DRC_WINDOWS_PYTHON) scripts/drc_windows.py --def $(DRC_DEF) \
 		$(addprefix --lef ,$(DRC_MACRO_LEFS)) $(DRC_DRAWS) > $(DRC_SEEDS_DIR)/windows.txt 2>&1; \
 		status=$$?; cat $(DRC_SEEDS_DIR)/windows.txt; exit $$status
 

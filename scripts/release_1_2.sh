@@ -9,33 +9,29 @@ source_dir=$release/src
 stamp=$release/layout.commit
 outputs=$source_dir/build/flow/ruhr_det
 
-# the commit is fixed, so a layout with its stamp is never stale
-if [ -f "$outputs/revision/final.def" ] && [ "$(cat "$stamp" 2>/dev/null)" = "$commit" ]; then
-    echo "release 1.2 layout is up to date: $outputs/revision"
-    exit 0
+# The commit is fixed, so sources with its stamp are never stale, and the release's make then only adds
+# what is missing.
+if [ "$(cat "$stamp" 2>/dev/null)" != "$commit" ]; then
+    if ! git cat-file -e "$commit^{commit}" 2>/dev/null; then
+        echo "release_1_2: commit $commit of release 1.2 is not in this repository" >&2
+        echo "release_1_2: a shallow clone lacks it, so fetch the history first (git fetch --unshallow)" >&2
+        exit 1
+    fi
+    rm -f "$stamp"
+    rm -rf "$source_dir"
+    mkdir -p "$source_dir"
+    git archive "$commit" | tar -x -C "$source_dir"
 fi
-
-if ! git cat-file -e "$commit^{commit}" 2>/dev/null; then
-    echo "release_1_2: commit $commit of release 1.2 is not in this repository" >&2
-    echo "release_1_2: a shallow clone lacks it, so fetch the history first (git fetch --unshallow)" >&2
-    exit 1
-fi
-
-# sources of the release
-rm -f "$stamp"
-rm -rf "$source_dir"
-mkdir -p "$source_dir"
-git archive "$commit" | tar -x -C "$source_dir"
 
 # The release is built by its own Makefile. MAKEFLAGS is dropped because it carries the variables
 # given to a calling make (BUILD, for one), which would steer the release's build as well.
 log=$release/layout.log
 echo "building release 1.2 in $source_dir, log in $log"
-if ! env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C "$source_dir" final eco-final > "$log" 2>&1; then
+if ! env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C "$source_dir" place final eco-final >> "$log" 2>&1; then
     tail -n 20 "$log"
     echo "release_1_2: the layout of release 1.2 failed, see $log" >&2
     exit 1
 fi
 
 echo "$commit" > "$stamp"
-echo "release 1.2 layout written: $outputs/final.def (base), $outputs/revision/final.def (ECO)"
+echo "release 1.2 layout: $outputs/placed.def and final.def (base), $outputs/revision/final.def (ECO)"
