@@ -3,7 +3,7 @@ RELEASE_BUILD := $(BUILD)/release_1_2/src/build
 RELEASE_BASE_RESULTS := $(RELEASE_BUILD)/flow/results/asap7/ruhr_det/base
 RELEASE_RESULTS := $(RELEASE_BUILD)/flow/results/asap7/ruhr_det/revision
 RELEASE_OUTPUT := $(RELEASE_BUILD)/flow/ruhr_det
-RELEASE_NETLIST := $(RELEASE_RESULTS)/6_final.v
+RELEASE_NETLIST := $(RELEASE_OUTPUT)/revision/final.v
 RELEASE_SIGNOFF_CONFIG := signoff/ruhr_det_eco.toml
 
 .PHONY: release-layout release-equivalence release-signoff-run frozen-run
@@ -11,9 +11,11 @@ RELEASE_SIGNOFF_CONFIG := signoff/ruhr_det_eco.toml
 release-layout:
 	bash scripts/release_1_2.sh
 
-# the ECO's routed netlist against this tree's RTL
+# The ECO's routed netlist against this tree's RTL. The proof is called directly, because PLACED_NETLIST
+# given to make would also rename the target of the placement's netlist rule, and make would then
+# write the placed netlist of this tree over the ECO's.
 release-equivalence: release-layout $(SYNTH_NETLIST)
-	$(MAKE) equivalence PLACED_NETLIST=$(RELEASE_NETLIST)
+	$(call prove_equivalence,$(RELEASE_NETLIST),$(EQUIV_DIR)/release)
 
 # every check of the sign-off command on the ECO's layout
 release-signoff-run: release-layout $(SYNTH_NETLIST)
