@@ -205,9 +205,12 @@ V2 on R4 with the release bars, with survivors 13, 33 and 96.
      - high
      - The holding register has no reset and loads only while the handshake is idle.
        The crossing waits three ``hclk`` cycles after the reset, which needs a ``clk``
-       period below 4/3 of the ``hclk`` period.
+       period below 6/5 of the ``hclk`` period (Ruhr-DET Interface Specification,
+       section "Resets"); at 5/4 and above a short fabric reset can lose the automatic
+       commit.
      - Bench run fabric_reset and the control plane's unit testbench with fabric resets
-       in mid-transfer passed.
+       in mid-transfer passed, at ratios of the periods from 0.30 to 0.67. No run of the
+       project covers the ratios near the limit.
    * - S5
      - A completed register write did not apply to the next block, and a block could
        take K from one write and B from another.
@@ -528,10 +531,10 @@ result on the base layout B2, the ECO layout K1 and the release runs V4 and V6 (
        the ECO, and nothing ran the unit benches on the patched copy.
      - medium
      - The patch starts that loop at word 8 and keeps a refused write at 0x1C. CI and ``make
-       signoff`` run both unit benches on the patched copy.
-     - CI on every landing (``eco-unit-tests``, ``eco-signoff-sources``) and the release runs V4
-       and V6.
-       The patched benches fail on the unpatched RTL.
+       signoff`` ran both unit benches on the patched copy. Since the register was folded into
+       the RTL, the locked unit bench holds these checks and runs on the main tree.
+     - CI on every landing and the release runs V4 to V7.
+       The patched benches fail on the RTL without the register.
    * - G4
      - An RTL change for F1 would change the frozen design's RTL, and a 'tool:' row for it
        would fail the release bars without an outcome.

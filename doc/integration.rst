@@ -6,7 +6,9 @@ Ruhr-DET is delivered as a hard block with an outline of 324.0 × 129.6 um (2.5:
 side west to east). It sits between the Gram block on its east and the demapper on its
 west, and carries the FFT cluster's antenna-sample bus across from west to east. The
 ports, registers and stream rules are defined in the Ruhr-DET Interface Specification,
-and the arithmetic, floorplan and bus plan in the Ruhr-DET Specification.
+and the arithmetic, floorplan and bus plan in the Ruhr-DET Specification. The block is planned
+at about 50,000 standard cells and 16 SRAM macros, and release 1.2 has 71,662 cells after
+synthesis (run K1).
 
 Changes for integration in release 1.2
 ======================================
@@ -68,12 +70,15 @@ Metal-only changes
 ==================
 
 A later fix that the spare cells can hold is made as release 1.2 made the REVISION register, on
-the finished database of the release and with new metal masks only:
+the finished database of the release and with new metal masks only. The make targets named here
+are those of the release commit ``33369de``, where that ECO runs. The main tree has since taken
+REVISION into its RTL and keeps the ECO's patch and scripts as the worked example, outside its
+build.
 
 1. The change to the RTL and to the testbench is a patch in ``eco/``. ``make eco-copy`` copies the
    tree to ``build/eco/src`` and applies it, and ``make eco-unit-tests``, ``make eco-bench`` and
-   ``make eco-synth`` run the unit benches, the testbench and synthesis on that copy. The main
-   tree's RTL, testbench and scripts stay those of the release, so that make rebuilds its
+   ``make eco-synth`` run the unit benches, the testbench and synthesis on that copy. The
+   released tree's RTL, testbench and scripts stay as they are, so that make rebuilds its
    database.
 2. ``doc/spare_cell_map.tsv`` lists every spare cell with its cell, place and island (written by
    ``make spare-map`` from the placed design). Each island holds three INVx1, two each of
@@ -250,9 +255,10 @@ of the north edge, so that the clock trunk reaches the west and east port regist
 equal delay, and ``hclk`` 2.16 um west of it. The block treats the two clocks as
 asynchronous and crosses between them only through its synchronizers and four-phase
 handshakes. No phase relation is needed, even where the chip derives both clocks from
-one source. The ``clk`` period must be below 4/3 of the ``hclk`` period, because the
-configuration crossing relies on it after a fabric reset. In scan shift both clocks run
-at 100 MHz.
+one source. The ``clk`` period must be below 6/5 of the ``hclk`` period, because the
+configuration crossing relies on it after a fabric reset (Ruhr-DET Interface
+Specification, section "Resets"). Either clock may run below its rated frequency while this
+ratio holds. In scan shift both clocks run at 100 MHz.
 
 The budgets count from the mean clock arrival at the block's registers, so the chip's
 clock tree must deliver ``clk`` and ``hclk`` to the block's pins earlier by the block's
@@ -495,7 +501,7 @@ item                            release 1.2 (K1, V4, V6)          release 1.1 (R
 ==============================  ================================  ================================
 die                             324.0 × 129.6 um                  324.0 × 129.6 um
 core                            319.68 × 125.28 um                319.68 × 125.28 um
-cells after synthesis           71,662 of the patched RTL,        71,751, of which 951 are clock
+cells after synthesis           71,662 of the RTL with REVISION,  71,751, of which 951 are clock
                                 71,751 of the base's; 951 clock   gates
                                 gates
 flip-flops                      19,700 and 88 spare, of which     19,700, of which 19,698 are in

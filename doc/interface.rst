@@ -204,11 +204,12 @@ offset  name        access  reset value     fields
                                             added in release 1.2 by metal ECO
 ======  ==========  ======  ==============  ===============================================
 
-Bits not listed read as 0. STATUS.CORE_RESET is 1 while the core domain is in reset, seen
-through a synchronizer. STATUS.COMMIT_PENDING is 1 from a COMMIT write or an automatic
-commit until the core's acknowledge has returned. After a fabric reset it reads 1 from
-the first cycle after the release, because the automatic commit starts then, so a COMMIT
-write at that time gets ERROR. The ERRORS bits are sticky and are cleared by writing 1.
+Bits not listed read as 0. STATUS.CORE_RESET is 1 while the core domain is in reset. It
+changes at most two ``hclk`` cycles after the core enters or leaves reset.
+STATUS.COMMIT_PENDING is 1 from a COMMIT write or an automatic commit until the core's
+acknowledge has returned. After a fabric reset it reads 1 from the first cycle after the
+release, because the automatic commit starts then, so a COMMIT write at that time gets
+ERROR. The ERRORS bits are sticky and are cleared by writing 1.
 The error events of a block occur before its last estimate beat, and its bits are set in
 ERRORS no later than 32 ``hclk`` cycles after that beat. In the control plane's unit
 testbench an event showed in ERRORS within 6 ``hclk`` cycles of its pulse.
@@ -249,6 +250,9 @@ write to COMMIT with bit 0 clear                       OKAY, nothing sent
 read of COMMIT                                         OKAY, reads 0
 =====================================================  ===========================
 
+Every other transfer gets OKAY. Outside an ERROR response ``ahb_hreadyout`` is high and
+``ahb_hresp`` low.
+
 The range checks of LAYERS and BLOCK_SIZE apply to the whole 32-bit write value.
 
 Changing K and B
@@ -257,7 +261,12 @@ Changing K and B
 1. Write LAYERS and BLOCK_SIZE. They are staged and do not reach the core yet.
 2. Write COMMIT with bit 0 set. Both values are copied into the configuration crossing
    together and COMMIT_PENDING is set.
-3. Read STATUS until COMMIT_PENDING is 0. ACTIVE then shows the new pair.
+3. Read STATUS until COMMIT_PENDING is 0. ACTIVE then shows the new pair. No bound is
+   specified for this wait. While neither domain is in reset, COMMIT_PENDING clears about
+   six ``clk`` cycles and five ``hclk`` cycles after the data phase of the COMMIT, because
+   the request leaves on the next ``hclk`` edge, passes two ``clk`` stages before the core
+   captures the pair and raises its acknowledge, and the acknowledge returns through two
+   ``hclk`` stages.
 
 Every Gram matrix whose first beat is accepted after COMMIT_PENDING has cleared uses the
 new pair. A matrix that starts while it is set gets either the old or the new pair, and
@@ -274,7 +283,8 @@ event                       behaviour at the ports
 ==========================  ============================================================
 ``rst_n`` falls             ``gram_ready``, ``mf_ready`` and ``estimate_valid`` fall in
                             the same cycle (combinationally) and stay low. Blocks in
-                            flight are dropped without further estimate beats.
+                            flight are dropped without further estimate beats. A low
+                            pulse of any width resets the whole core.
 ``rst_n`` low               AHB-Lite works normally. Registers keep their values, and
                             STATUS.CORE_RESET reads 1 after the synchronizer delay.
 ``rst_n`` rises             The core leaves reset two ``clk`` edges later. The readies
@@ -283,7 +293,8 @@ event                       behaviour at the ports
                             The first beats then start new blocks on both input
                             streams.
 ``hresetn`` low             ``ahb_hreadyout`` stays high and ``ahb_hresp`` low. Registers
-                            return to their reset values. The streams continue.
+                            return to their reset values. The streams continue. One
+                            ``hclk`` cycle is enough.
 ``hresetn`` rises           An AHB-Lite transfer in the first cycle is taken normally. The
                             automatic commit sends K = 16 and B = 144 to the core.
 ==========================  ============================================================
@@ -294,10 +305,16 @@ specified. While
 ``hresetn`` is low no configuration can be sent, and a core that has left reset keeps
 its readies low until the fabric is out of reset.
 
-The ``clk`` period must be below 4/3 of the ``hclk`` period. After the release of
-``hresetn`` the configuration crossing starts no request for three ``hclk`` cycles, and
-only under this condition has a request cut by the fabric reset left the core's capture
-register by then.
+The ``clk`` period must be below 6/5 of the ``hclk`` period. Either clock may run below its
+rated frequency while this ratio holds. A request cut by a fabric reset can still be captured
+by the core, which acknowledges it about three ``clk`` cycles after its last sample of the
+request, and the acknowledge needs two more ``hclk`` edges to reach the fabric. After the
+release of ``hresetn`` the configuration crossing starts no request for three ``hclk``
+cycles, which outlasts that acknowledge while the ``clk`` period is below the ``hclk``
+period. With a slower ``clk`` the stale acknowledge can meet the automatic commit and end its
+request after one ``hclk`` cycle, and the core can miss a request that short once four ``clk``
+periods exceed five ``hclk`` periods. The automatic commit can then be lost from a ratio of
+5/4 upward, and 6/5 keeps a margin for the synchronizers.
 
 The pass-through is not affected by either reset.
 
@@ -327,10 +344,15 @@ Requests that meet
      - The order is free. The write gets OKAY or ERROR, and the core receives the staged
        pair in both cases.
    * - A core reset ends while LAYERS or BLOCK_SIZE holds a staged value not yet committed.
-     - The automatic commit sends the staged values, which then apply.
+     - The automatic commit sends the values staged when COMMIT_PENDING rises, which then
+       apply, unless a commit is still pending then.
    * - COMMIT is written while the core is in reset.
      - The pair is held and sent once the core is out of reset, and it applies from the
-       first block. No automatic commit follows.
+       first block. No automatic commit follows. A COMMIT counts as written in reset once
+       STATUS.CORE_RESET reads 1, and a fabric reset's automatic commit that is still
+       pending then is held the same way. An earlier COMMIT may be acknowledged without
+       reaching the core, and the automatic commit after the release then sends the staged
+       values.
    * - A write of 1 to an ERRORS bit meets a new error event of that kind in the same
        cycle.
      - The new event wins and the bit stays set.

@@ -13,13 +13,10 @@ Detection" (subsection "Hybrid Method") of "Efficient DSP and Circuit Architectu
 Massive MIMO: State-of-the-Art and Future Directions".
 
 The slice is implemented in ASAP7 at 1.0 GHz and placed flat as one sign-off level,
-``ruhr_det``. It contains about 80,000 standard cells (79,953 after synthesis in run S2,
-803 of them clock gates; 71,767 in release 1.1, run C2, 951 of them clock gates) and 16 SRAM
-macros. The planned size is about 80,000 cells at
-four nodes. It replaces a first estimate of about 50,000, which left out the item queues
-that the credit-controlled substitution needs in every node (about 3,900 flip-flops a
-node in run S1). The ports, stream formats and registers are
-defined in the Ruhr-DET Interface Specification.
+``ruhr_det``. Its planned size is about 50,000 standard cells and 16 SRAM macros at four
+nodes, and synthesis gives 71,662 cells, 951 of them clock gates (run K1). The item queues
+that the credit-controlled substitution needs in every node take most of the difference. The
+ports, stream formats and registers are defined in the Ruhr-DET Interface Specification.
 
 Data distribution
 =================
@@ -198,7 +195,10 @@ The error vector magnitude of a block is 10 log\ :sub:`10` (Σ \|x - x\ :sub:`re
 x\ :sub:`ref` is the double-precision solution of A x = y for the same quantized inputs
 (lower triangle and real diagonal as received). It must be -40 dB or better for each
 block of the standard test set that the reference model generates with fixed seeds.
-Blocks that set the pivot error are excluded. The model's self-check measures -60.6 dB
+The test set scales the Gram matrix and the vectors of each block with their exponents so
+that the largest component of each lies between half and full scale. Inputs far below full
+scale lose accuracy under the specified arithmetic, so the -40 dB hold only for inputs
+scaled as stated. Blocks that set the pivot error are excluded. The model's self-check measures -60.6 dB
 for the worst block of the workload case and -60.7 dB over the case. No block of the
 other cases is worse than -60.1 dB.
 
@@ -551,16 +551,23 @@ synchronized request rises. Error events move from the core to the fabric over f
 handshakes as well. A reset of either side can drop a transfer but cannot create or
 corrupt one.
 
-A request cut by a fabric reset can still reach the core's capture register for about
-three ``clk`` cycles, so the crossing starts no new request until three ``hclk`` cycles
-after the release. This wait is long enough only while the ``clk`` period is below 4/3 of
-the ``hclk`` period, which holds at 1.0 and 2.0 ns.
+The ``clk`` period must be below 6/5 of the ``hclk`` period. Either clock may run below its
+rated frequency while this ratio holds, and the rated 1.0 and 2.0 ns give 1/2. A request cut
+by a fabric reset can still be captured by the core, and its acknowledge reaches the fabric
+about three ``clk`` cycles after the core's last sample of the request and two ``hclk`` edges
+later. The crossing starts no new request until three ``hclk`` cycles after the release,
+which outlasts that acknowledge while the ``clk`` period is below the ``hclk`` period. With a
+slower ``clk`` the stale acknowledge can end the automatic commit's request after one
+``hclk`` cycle, and the core can miss a request that short once four ``clk`` periods exceed
+five ``hclk`` periods. The commit can then be lost from a ratio of 5/4 upward, and 6/5 keeps
+a margin for the synchronizers.
 
 A core reset alone empties the datapath. Blocks in flight are dropped and their
 descriptors freed. The register file keeps its values and shows STATUS.CORE_RESET, and
-error events in flight may be lost. After the release the register file sends its current
-LAYERS and BLOCK_SIZE again (an automatic commit), and the stream ports stay closed until
-that pair has arrived. A COMMIT written while the core is in reset is held and sent after
+error events in flight may be lost. After the release the register file sends the values
+of LAYERS and BLOCK_SIZE staged when COMMIT_PENDING rises (an automatic commit), and the
+stream ports stay closed until that pair has arrived. A low pulse of ``rst_n`` of any width
+resets the whole core. A COMMIT written while the core is in reset is held and sent after
 the release as the core's configuration, and no automatic commit follows it.
 
 A fabric reset alone returns the registers to their defaults while ``ahb_hreadyout``
@@ -1038,13 +1045,16 @@ spare's clock pin to the nearest ``hclk`` leaf net. They are left out of the sca
 ``doc/spare_cell_map.tsv`` gives every spare cell with its place and island, written from the
 placed design.
 
-A metal-only change follows the ECO rule of the requirements. The RTL and the testbench of the
-main tree stay as they are, the change is a patch in ``eco/`` that make applies to a copy of the
-tree, and a script on the finished base database (``flow/eco_revision.tcl`` for the first one)
-builds the change from spare gates, routes only the nets it changes, and extracts and times the
-block. No cell is added, removed or moved, which the ECO's sign-off configuration checks against
-the base (``base_layers``, ``pins``, ``pin_order``, ``outline``). The REVISION register of
-release 1.2 took 22 spare gates of islands 27, 37, 38 and 39 and changed 52 nets (run K1).
+A metal-only change keeps the RTL and the testbench of the released tree as they are. The change
+is a patch in ``eco/`` that make applies to a copy of the tree, and a script on the finished base
+database (``flow/eco_revision.tcl`` for the first one) builds the change from spare gates, routes
+only the nets it changes, and extracts and times the block. No cell is added, removed or moved,
+which the ECO's sign-off configuration checks against the base (``base_layers``, ``pins``,
+``pin_order``, ``outline``). The REVISION register of release 1.2 took 22 spare gates of islands
+27, 37, 38 and 39 and changed 52 nets (run K1). That patch, its stage and its make targets run
+at the release commit ``33369de``. The main tree holds REVISION in its RTL, rebuilds the layout
+of release 1.2 from that commit (``make release-layout``) and judges it with its own RTL and
+bench (``signoff/ruhr_det_eco.toml``).
 
 RTL freeze
 ==========
@@ -1086,7 +1096,21 @@ changed RTL (runs C1 and C2). The pins and the outline are compared with release
 sign-off command's frozen check, against a placement rebuilt from commit ``1363d67``. The
 landing checks run the coverage check of the sign-off command on every landing.
 
-Release 1.2 keeps the RTL of release 1.1 in the main tree. Its REVISION register is the patch
-``eco/revision.patch``, which changes only the address decode and the read data of
-``register_file`` and adds no flip-flop, and is built by the metal-only ECO of section "Spare
-cells".
+Release 1.2 adds the REVISION register by the patch ``eco/revision.patch``, which changes only
+the address decode and the read data of ``register_file`` and adds no flip-flop, and builds it by
+the metal-only ECO of section "Spare cells". Two later commits change the RTL and add no logic to
+release 1.2:
+
+===========  ============================================================  =======================
+commit       change                                                        reason
+===========  ============================================================  =======================
+``4603f5c``  the patch's change to ``register_file`` is taken into the     the locked testbench of
+             RTL, so the main tree holds release 1.2's function            release 1.2 reads
+                                                                           REVISION
+``57575ed``  the pivot-loop assertion of ``ruhr_det`` also needs no core   core resets shorter than
+             reset at any of the last twelve ``clk`` edges                 twelve cycles fired it
+                                                                           (run V7)
+===========  ============================================================  =======================
+
+The netlist synthesized from the RTL after both is byte-identical to release 1.2's synthesis of
+its patched RTL, so the layout of release 1.2 stands (run V7).
