@@ -59,6 +59,8 @@ V4   dee3f47        release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 
 V5   33369de [23]_  release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V4 to V6 <v4_release_1_2.rst>`_
 V6   33369de        release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V4 to V6 <v4_release_1_2.rst>`_
 D3   33369de        DRC, 26 draws [24]_   -            -         -           -         0       -                  `D3 <drc_coverage_rel12.rst>`_
+V7   57575ed [25]_  release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V7, V8 <v7_core_reset_check.rst>`_
+V8   b3eb448 [26]_  release sign-off      +48.8 [9]_   0         +9.5 [9]_   74 [5]_   0       14,178 um2 [16]_   `V7, V8 <v7_core_reset_check.rst>`_
 ===  =============  ====================  ===========  ========  ==========  ========  ======  =================  =====================================
 
 .. [1] The synthesis tool's own estimate of the layout (wires, clock tree, port buffers). With ideal
@@ -110,3 +112,9 @@ D3   33369de        DRC, 26 draws [24]_   -            -         -           -  
    check, the ECO's whole sign-off run with the release bars and every own check ran again.
 .. [24] No marker outside the stock classes in 360 of the die's 429 windows, drawn by the sign-off
    DRC on the release layout of V6 with the default draw of V6 and seeds 1 to 22 and 50 to 52.
+.. [25] The layout of release 1.2, rebuilt from ``33369de`` by its own make, judged with the RTL,
+   bench and synthesis of this commit; moved to ``e728b9d`` after the layout step. SIGNOFF PASS with
+   the release bars, but the scan-shift check and the read-path report failed on a netlist that the
+   equivalence step had overwritten.
+.. [26] The checkout of V7, moved to a commit that gives the own checks the ECO's published netlist
+   and calls the proof directly. Every step ran again on V7's layout.
