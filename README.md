@@ -146,7 +146,8 @@ chains; the floorplan with 44 islands of spare cells, power grid, placement, clo
 repair, routing, GDS and the hold ECO with its recovery of hold cells on the routed database; the
 metal-only REVISION ECO on the finished base with its own sign-off configuration and frozen check;
 the whole sign-off runs of the base (B2) and of the ECO (K1, recorded); the release run V6 with the
-release bars on a clean checkout of the release commit; the project's own checks (floorplan, scan shift, reset X, pass-through
+release bars on a clean checkout of the release commit, and V8, which signed that layout off with
+the present RTL and bench; the project's own checks (floorplan, scan shift, reset X, pass-through
 proof, port paths through SRAM pins, SLVT share, clock report), each of which fails on a bad input;
 the routed bus plan and the read-path report; the spare-cell map; the area and power report
 (`make area-report`); and the hand-off views (`make views`), which chip integration receives as the
