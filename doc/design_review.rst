@@ -223,9 +223,10 @@ V2 on R4 with the release bars, with survivors 13, 33 and 96.
        the flow-controlled substitution needs item queues in every node, about 3,900
        flip-flops a node.
      - medium
-     - Clock-gate inference brings the count to 79,953 (run S2). The planned size is
-       corrected to about 80,000 cells at four nodes, and the sign-off size check holds
-       the block to it. Three nodes miss the block time.
+     - Clock-gate inference brings the count to 79,953 (run S2). The planned size is the
+       requirement's about 50,000 cells. The sign-off size check allows 1.5 times that
+       (75,000), which the 71,662 cells after synthesis meet (run K1). Three nodes miss
+       the block time.
      - Runs S1 and S2, sign-off check size.
    * - D2
      - In run P1 the core was 2.5:1 but the die only 2.45:1, and the ratio applies to

@@ -289,14 +289,17 @@ Resets
 ``rst_n`` is the core reset. It must be the same reset that the Gram block and the
 demapper receive, asserted and released with them, because the three streams can only
 restart together at a block boundary. Assertion is asynchronous, and the release is
-synchronized inside the block. Note that ``gram_ready``, ``mf_ready`` and
-``estimate_valid`` are forced low combinationally while ``rst_n`` is low. The path from
+synchronized inside the block. ``rst_n`` must stay low for at least one ``clk`` period.
+Note that ``gram_ready``, ``mf_ready`` and ``estimate_valid`` are forced low
+combinationally while ``rst_n`` is low. The path from
 ``rst_n`` to its endpoints inside the block, these handshakes included, is bounded to
 1,000 ps, and it has no hold check.
 
 ``hresetn`` is the fabric reset and must be released on an ``hclk`` edge, as AHB-Lite
 requires, because it is used without a synchronizer. It is timed like the AHB-Lite
-inputs. The two resets can be applied in any order. After ``rst_n`` is released, the
+inputs. The two resets can be applied in any order. At power-up ``hresetn`` must stay low
+until three ``hclk`` cycles after the first ``clk`` edge at which ``rst_n`` is low. A later
+fabric reset needs one ``hclk`` cycle. After ``rst_n`` is released, the
 stream ports open only once the register file has sent its configuration, which needs
 ``hclk`` running and ``hresetn`` high. The delay depends on the phase of the two clocks
 and is not bounded by the specification. A COMMIT written during a core reset is held and

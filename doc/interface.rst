@@ -283,8 +283,8 @@ event                       behaviour at the ports
 ==========================  ============================================================
 ``rst_n`` falls             ``gram_ready``, ``mf_ready`` and ``estimate_valid`` fall in
                             the same cycle (combinationally) and stay low. Blocks in
-                            flight are dropped without further estimate beats. A low
-                            pulse of any width resets the whole core.
+                            flight are dropped without further estimate beats.
+                            ``rst_n`` must stay low for at least one ``clk`` period.
 ``rst_n`` low               AHB-Lite works normally. Registers keep their values, and
                             STATUS.CORE_RESET reads 1 after the synchronizer delay.
 ``rst_n`` rises             The core leaves reset two ``clk`` edges later. The readies
@@ -293,8 +293,10 @@ event                       behaviour at the ports
                             The first beats then start new blocks on both input
                             streams.
 ``hresetn`` low             ``ahb_hreadyout`` stays high and ``ahb_hresp`` low. Registers
-                            return to their reset values. The streams continue. One
-                            ``hclk`` cycle is enough.
+                            return to their reset values. The streams continue. At
+                            power-up ``hresetn`` must stay low until three ``hclk``
+                            cycles after the first ``clk`` edge at which ``rst_n`` is
+                            low. A later fabric reset needs one ``hclk`` cycle.
 ``hresetn`` rises           An AHB-Lite transfer in the first cycle is taken normally. The
                             automatic commit sends K = 16 and B = 144 to the core.
 ==========================  ============================================================

@@ -566,8 +566,8 @@ A core reset alone empties the datapath. Blocks in flight are dropped and their
 descriptors freed. The register file keeps its values and shows STATUS.CORE_RESET, and
 error events in flight may be lost. After the release the register file sends the values
 of LAYERS and BLOCK_SIZE staged when COMMIT_PENDING rises (an automatic commit), and the
-stream ports stay closed until that pair has arrived. A low pulse of ``rst_n`` of any width
-resets the whole core. A COMMIT written while the core is in reset is held and sent after
+stream ports stay closed until that pair has arrived. ``rst_n`` must stay low for at least
+one ``clk`` period. A COMMIT written while the core is in reset is held and sent after
 the release as the core's configuration, and no automatic commit follows it.
 
 A fabric reset alone returns the registers to their defaults while ``ahb_hreadyout``

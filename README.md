@@ -83,7 +83,7 @@ sign-off run. Those of release 1.1 come from R5 and V3, those of release 1.0 fro
 | utilization | 52% at the floorplan | 52.4% at the floorplan, 53.5% routed | 52.4%, 53.2% | 52.4%, 57.1% | floorplan check, sign-off |
 | clock tree | own limits (specification, "Clock tree") | `clk` 264.4 to 294.1 ps at SS, skew 29.7 ps; west and east port registers 7.2 ps apart; `hclk` skew 0.8 ps | 251.6 to 284.1 ps, skew 32.4 ps | 267.9 to 307.6 ps, skew 39.6 ps | `make clock-report` |
 | reset | no control output unknown after reset | none unknown, RTL and routed netlist | none unknown | none unknown | `make reset-x`, `make reset-x-netlist` |
-| short resets | a core reset of any width leaves every assertion quiet | 202 core resets of one and two cycles in a Cholesky and 8 power-up resets of one to four cycles pass, and the blocks after them match the model (present RTL) | not run | not run | `make reset-pulses` |
+| short resets | a core reset of at least one `clk` period leaves every assertion quiet | 202 core resets of one and two cycles in a Cholesky and 8 power-up resets of one to four cycles pass, and the blocks after them match the model (present RTL) | not run | not run | `make reset-pulses` |
 | static IR drop | at most 3% per rail | 1.70% VDD, 2.36% VSS | 1.70%, 2.37% | 1.87%, 2.75% | sign-off `ir` |
 | scan | full scan, chains of at most 800 flip-flops | 32 chains of at most 633, all 19,698 scan flip-flops; 88 spare flip-flops left out | 32 of at most 633 | 32 of at most 656 | floorplan check, `make scan-shift` |
 | clock gates | on nodes and banks | 20 instantiated on nodes and banks, 931 more inferred | the same | 20 and 783 | synthesis, sign-off `slack` |
